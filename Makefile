@@ -13,13 +13,14 @@ include flow/backend.mk
 include scripts/checks/own_checks.mk
 
 .PHONY: help ci ci-function ci-sampler ci-top test model-test cases-check bench bench-sampler mutants mutants-sampler
-.PHONY: early-sampler early-top floorplan-check netlist-checks
+.PHONY: early-sampler early-top floorplan-check netlist-checks signoff signoff-sampler signoff-top
 
 help:
 	@echo "make ci            checks that CI runs on every landing"
 	@echo "make test          model tests and the bench on the RTL"
 	@echo "make sampler-place partition through placed timing repair"
 	@echo "make top-place     top through placed timing repair"
+	@echo "make signoff       both levels to GDS, the sign-off command on each and the own checks"
 
 # Reference model and generated cases
 model-test:
@@ -60,6 +61,21 @@ netlist-checks: build/dcn_sampler/synth/dcn_sampler.v build/dcn_top/synth/dcn_to
 	python3 scripts/checks/slvt_share.py build/dcn_sampler/synth/dcn_sampler.v
 	python3 scripts/checks/slvt_share.py build/dcn_top/synth/dcn_top.v
 
+# Whole sign-off of both levels from their GDS, then the project's own checks.
+# Every part runs, and the target fails if any of them did.
+signoff-sampler: build/dcn_sampler/final/dcn_sampler.gds
+	signoff run signoff/dcn_sampler.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dcn_sampler
+
+signoff-top: build/dcn_top/final/dcn_top.gds $(BACKEND_SAMPLER_VIEWS)
+	signoff run signoff/dcn_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dcn_top
+
+signoff: build/dcn_sampler/final/dcn_sampler.gds build/dcn_top/final/dcn_top.gds $(BACKEND_SAMPLER_VIEWS)
+	@failed=""; \
+	for part in signoff-sampler signoff-top own-checks; do \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
 test: model-test cases-check bench
 
 # CI: three groups side by side, four threads each
@@ -67,7 +83,7 @@ ci-function: model-test cases-check bench bench-sampler mutants
 
 ci-sampler: sampler-gpl floorplan-check early-sampler
 
-ci-top: netlist-checks
+ci-top: netlist-checks early-top
 
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-sampler ci-top

@@ -5,10 +5,21 @@ BACKEND_SAMPLER_PLACED ?= build/dcn_sampler/place/dcn_sampler.odb
 BACKEND_TOP_PLACED ?= build/dcn_top/place/dcn_top.odb
 
 # Detailed routing starts only from a global route without overflow and with
-# setup slack at the slow corner above this floor (ps)
-BACKEND_ROUTE_SLACK_FLOOR ?= -30
+# setup slack at the slow corner above this floor (ps). Setup has come out 20
+# to 45 ps better after detailed routing and extraction than at global route,
+# and the ECO stage repairs the rest on extracted wire.
+BACKEND_ROUTE_SLACK_FLOOR ?= -60
+
+# Detailed routing and the ECO, the longest stages, run on their own pinned
+# thread count
+BACKEND_ROUTE_THREADS := 8
 
 BACKEND_COMMON := flow/stages/stage_reports.tcl
+
+# Partition views for the top, one timing model a corner
+BACKEND_VIEW_CORNERS := SS TT FF
+BACKEND_SAMPLER_VIEWS := build/dcn_sampler/views/dcn_sampler.lef \
+                         $(foreach corner,$(BACKEND_VIEW_CORNERS),build/dcn_sampler/views/dcn_sampler_$(corner).lib)
 BACKEND_KLAYOUT_TECH := $(FLOW_PLATFORM)/KLayout/asap7.lyt
 BACKEND_CELL_LEFS := $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                      $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -17,26 +28,31 @@ BACKEND_CELL_GDS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
                     $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
                     $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: sampler-stitch sampler-cts sampler-route sampler-final sampler-views
-.PHONY: top-stitch top-cts top-route top-final
+.PHONY: sampler-stitch sampler-cts sampler-groute sampler-route sampler-eco sampler-final sampler-views
+.PHONY: top-stitch top-cts top-groute top-route top-eco top-final
 
 sampler-stitch: build/dcn_sampler/stitch/dcn_sampler.odb
 sampler-cts: build/dcn_sampler/cts_repair/dcn_sampler.odb
+sampler-groute: build/dcn_sampler/groute/dcn_sampler.odb
 sampler-route: build/dcn_sampler/route/dcn_sampler.odb
+sampler-eco: build/dcn_sampler/eco/dcn_sampler.odb
 sampler-final: build/dcn_sampler/final/dcn_sampler.gds
 sampler-views: build/dcn_sampler/views/dcn_sampler.lef
 
 top-stitch: build/dcn_top/stitch/dcn_top.odb
 top-cts: build/dcn_top/cts_repair/dcn_top.odb
+top-groute: build/dcn_top/groute/dcn_top.odb
 top-route: build/dcn_top/route/dcn_top.odb
+top-eco: build/dcn_top/eco/dcn_top.odb
 top-final: build/dcn_top/final/dcn_top.gds
 
 # One OpenROAD session a stage, as in flow.mk, with the stage's own settings
 # $(1) design, $(2) stage, $(3) input, $(4) script, $(5) other inputs,
-# $(6) corners, $(7) settings passed to the session's environment
+# $(6) corners, $(7) settings passed to the session's environment,
+# $(8) threads
 define backend_stage
 build/$(1)/$(2)/inputs.sha256: $(3) $(4) $(5) $(FLOW_COMMON) $(BACKEND_COMMON) flow/$(1)/design.tcl constraints/$(1).func.sdc $(FLOW_BANNED) flow-inputs
-	@flow/stamp.sh $$@ "threads=$(FLOW_THREADS) corners=$(6) dont_use=$$(FLOW_DONT_USE_PLACE) $(7)" $$(filter-out flow-inputs,$$^)
+	@flow/stamp.sh $$@ "threads=$(or $(8),$(FLOW_THREADS)) corners=$(6) dont_use=$$(FLOW_DONT_USE_PLACE) $(7)" $$(filter-out flow-inputs,$$^)
 
 build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha256
 	@echo "$(1): $(2)"
@@ -44,27 +60,36 @@ build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha256
 	@$(7) QT_QPA_PLATFORM=offscreen \
 	  FLOW_DESIGN=$(1) FLOW_INPUT=$(3) FLOW_OUTPUT=$$@ FLOW_REPORTS=build/$(1)/$(2) FLOW_CORNERS="$(6)" \
 	  FLOW_SDC=constraints/$(1).func.sdc FLOW_DONT_USE="$$(FLOW_DONT_USE_PLACE)" \
-	  $(FLOW_OPENROAD) $(4) > build/$(1)/$(2)/$(2).log 2>&1 \
+	  openroad -exit -no_init -threads $(or $(8),$(FLOW_THREADS)) $(4) > build/$(1)/$(2)/$(2).log 2>&1 \
 	  || { tail -n 40 build/$(1)/$(2)/$(2).log; exit 1; }
 endef
 
 BACKEND_SEGMENTS := FLOW_SCAN_SEGMENTS="u_sampler_0 u_sampler_1 u_sampler_2 u_sampler_3"
-BACKEND_ROUTE := FLOW_ROUTE_SLACK_FLOOR=$(BACKEND_ROUTE_SLACK_FLOOR)
+BACKEND_TOP_ENV := FLOW_PARTITION_VIEWS=build/dcn_sampler/views
+build/dcn_sampler/groute/metrics.txt: build/dcn_sampler/groute/dcn_sampler.odb
+build/dcn_top/groute/metrics.txt: build/dcn_top/groute/dcn_top.odb
+
+BACKEND_ROUTE = FLOW_ROUTE_SLACK_FLOOR=$(BACKEND_ROUTE_SLACK_FLOOR) FLOW_GLOBAL_METRICS=build/$(1)/groute/metrics.txt
 
 # Partition
 $(eval $(call backend_stage,dcn_sampler,stitch,$(BACKEND_SAMPLER_PLACED),flow/stages/scan_stitch.tcl,scripts/scan/scan_stitch.tcl,slow,))
 $(eval $(call backend_stage,dcn_sampler,cts,build/dcn_sampler/stitch/dcn_sampler.odb,flow/stages/cts.tcl,,slow,))
 $(eval $(call backend_stage,dcn_sampler,cts_repair,build/dcn_sampler/cts/dcn_sampler.odb,flow/stages/cts_repair.tcl,,slow fast,))
-$(eval $(call backend_stage,dcn_sampler,route,build/dcn_sampler/cts_repair/dcn_sampler.odb,flow/stages/route.tcl,,slow fast,$(BACKEND_ROUTE)))
-$(eval $(call backend_stage,dcn_sampler,final,build/dcn_sampler/route/dcn_sampler.odb,flow/stages/finish.tcl,,slow fast,))
+$(eval $(call backend_stage,dcn_sampler,groute,build/dcn_sampler/cts_repair/dcn_sampler.odb,flow/stages/global_route.tcl,,slow fast,))
+$(eval $(call backend_stage,dcn_sampler,route,build/dcn_sampler/groute/dcn_sampler.odb,flow/stages/detail_route.tcl,build/dcn_sampler/groute/metrics.txt,slow fast,$(call BACKEND_ROUTE,dcn_sampler),$(BACKEND_ROUTE_THREADS)))
+$(eval $(call backend_stage,dcn_sampler,eco,build/dcn_sampler/route/dcn_sampler.odb,flow/stages/eco.tcl,,slow fast,,$(BACKEND_ROUTE_THREADS)))
+$(eval $(call backend_stage,dcn_sampler,final,build/dcn_sampler/eco/dcn_sampler.odb,flow/stages/finish.tcl,,slow fast,))
 
-# Top, with the partition's views from its routed database
-BACKEND_TOP_VIEWS := build/dcn_sampler/views/dcn_sampler.lef build/dcn_sampler/final/dcn_sampler.gds
-$(eval $(call backend_stage,dcn_top,stitch,$(BACKEND_TOP_PLACED),flow/stages/scan_stitch.tcl,scripts/scan/scan_stitch.tcl,slow,$(BACKEND_SEGMENTS)))
-$(eval $(call backend_stage,dcn_top,cts,build/dcn_top/stitch/dcn_top.odb,flow/stages/cts.tcl,,slow,))
-$(eval $(call backend_stage,dcn_top,cts_repair,build/dcn_top/cts/dcn_top.odb,flow/stages/cts_repair.tcl,,slow fast,))
-$(eval $(call backend_stage,dcn_top,route,build/dcn_top/cts_repair/dcn_top.odb,flow/stages/route.tcl,,slow fast,$(BACKEND_ROUTE)))
-$(eval $(call backend_stage,dcn_top,final,build/dcn_top/route/dcn_top.odb,flow/stages/finish.tcl,$(BACKEND_TOP_VIEWS),slow fast,))
+# Top, with the partition's views from its routed database. The placed top
+# keeps the early abstract, whose outline and pins are those of the routed one.
+BACKEND_TOP_VIEWS = $(BACKEND_SAMPLER_VIEWS)
+$(eval $(call backend_stage,dcn_top,stitch,$(BACKEND_TOP_PLACED),flow/stages/scan_stitch.tcl,scripts/scan/scan_stitch.tcl $(BACKEND_TOP_VIEWS),slow,$(BACKEND_SEGMENTS) $(BACKEND_TOP_ENV)))
+$(eval $(call backend_stage,dcn_top,cts,build/dcn_top/stitch/dcn_top.odb,flow/stages/cts.tcl,$(BACKEND_TOP_VIEWS),slow,$(BACKEND_TOP_ENV)))
+$(eval $(call backend_stage,dcn_top,cts_repair,build/dcn_top/cts/dcn_top.odb,flow/stages/cts_repair.tcl,$(BACKEND_TOP_VIEWS),slow fast,$(BACKEND_TOP_ENV)))
+$(eval $(call backend_stage,dcn_top,groute,build/dcn_top/cts_repair/dcn_top.odb,flow/stages/global_route.tcl,$(BACKEND_TOP_VIEWS),slow fast,$(BACKEND_TOP_ENV)))
+$(eval $(call backend_stage,dcn_top,route,build/dcn_top/groute/dcn_top.odb,flow/stages/detail_route.tcl,build/dcn_top/groute/metrics.txt $(BACKEND_TOP_VIEWS),slow fast,$(call BACKEND_ROUTE,dcn_top) $(BACKEND_TOP_ENV),$(BACKEND_ROUTE_THREADS)))
+$(eval $(call backend_stage,dcn_top,eco,build/dcn_top/route/dcn_top.odb,flow/stages/eco.tcl,$(BACKEND_TOP_VIEWS),slow fast,$(BACKEND_TOP_ENV),$(BACKEND_ROUTE_THREADS)))
+$(eval $(call backend_stage,dcn_top,final,build/dcn_top/eco/dcn_top.odb,flow/stages/finish.tcl,$(BACKEND_TOP_VIEWS),slow fast,$(BACKEND_TOP_ENV)))
 
 # GDS, streamed by KLayout from the final DEF with the platform's layer map,
 # every cell kept as an instance of the kit's layout. The SRAMs ship no layout.
@@ -86,7 +111,7 @@ endef
 
 BACKEND_SAMPLER_MACRO_LEFS := $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef
 BACKEND_TOP_MACRO_LEFS := $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef \
-                          $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef build/dcn_sampler/views/dcn_sampler.lef
+                          $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef build/dcn_sampler/abstract/dcn_sampler.lef
 
 $(eval $(call backend_gds,dcn_sampler,$(BACKEND_SAMPLER_MACRO_LEFS),))
 $(eval $(call backend_gds,dcn_top,$(BACKEND_TOP_MACRO_LEFS),build/dcn_sampler/final/dcn_sampler.gds))
@@ -94,10 +119,6 @@ $(eval $(call backend_gds,dcn_top,$(BACKEND_TOP_MACRO_LEFS),build/dcn_sampler/fi
 # Partition views for the top from the routed database: the abstract, and a
 # timing model for each corner, each written in a session with only that
 # corner loaded
-BACKEND_VIEW_CORNERS := SS TT FF
-BACKEND_SAMPLER_VIEWS := build/dcn_sampler/views/dcn_sampler.lef \
-                         $(foreach corner,$(BACKEND_VIEW_CORNERS),build/dcn_sampler/views/dcn_sampler_$(corner).lib)
-
 build/dcn_sampler/final/dcn_sampler.spef: build/dcn_sampler/final/dcn_sampler.odb
 
 build/dcn_sampler/views/inputs.sha256: build/dcn_sampler/final/dcn_sampler.odb build/dcn_sampler/final/dcn_sampler.spef \

@@ -82,8 +82,9 @@ $(eval $(call flow_stage,dcn_sampler,gpl,build/dcn_sampler/scan/dcn_sampler.odb,
 $(eval $(call flow_stage,dcn_sampler,place,build/dcn_sampler/gpl/dcn_sampler.odb,flow/stages/place_repair.tcl,flow/png_palette.py,slow fast))
 
 FLOW_SAMPLER_VIEWS := build/dcn_sampler/abstract/dcn_sampler.lef \
-                      build/dcn_sampler/abstract/dcn_sampler_slow.lib \
-                      build/dcn_sampler/abstract/dcn_sampler_fast.lib
+                      build/dcn_sampler/abstract/dcn_sampler_SS.lib \
+                      build/dcn_sampler/abstract/dcn_sampler_TT.lib \
+                      build/dcn_sampler/abstract/dcn_sampler_FF.lib
 
 $(eval $(call flow_stage,dcn_top,floorplan,build/dcn_top/synth/dcn_top.v,flow/dcn_top/floorplan.tcl,$(FLOW_SAMPLER_VIEWS)))
 $(eval $(call flow_stage,dcn_top,macros,build/dcn_top/floorplan/dcn_top.odb,flow/dcn_top/macros.tcl,$(FLOW_SAMPLER_VIEWS)))
@@ -93,17 +94,17 @@ $(eval $(call flow_stage,dcn_top,scan,build/dcn_top/grid/dcn_top.odb,flow/stages
 $(eval $(call flow_stage,dcn_top,gpl,build/dcn_top/scan/dcn_top.odb,flow/stages/global_place.tcl,$(FLOW_SAMPLER_VIEWS)))
 $(eval $(call flow_stage,dcn_top,place,build/dcn_top/gpl/dcn_top.odb,flow/stages/place_repair.tcl,flow/png_palette.py $(FLOW_SAMPLER_VIEWS),slow fast))
 
-# Partition views for the top: abstract LEF, and one timing model a session,
-# because with both corners loaded the fast model gets the slow clock-to-output
-build/dcn_sampler/abstract/inputs.sha256: build/dcn_sampler/place/dcn_sampler.odb flow/stages/abstract.tcl $(FLOW_COMMON) flow/dcn_sampler/design.tcl constraints/dcn_sampler.func.sdc flow-inputs
-	@flow/stamp.sh $@ "threads=$(FLOW_THREADS)" $(filter-out flow-inputs,$^)
+# Early partition views for the top from the placed database: abstract LEF,
+# and one timing model a session, because with several corners loaded the
+# fast model gets the slow clock-to-output
+build/dcn_sampler/abstract/inputs.sha256: build/dcn_sampler/place/dcn_sampler.odb flow/stages/views.tcl $(FLOW_COMMON) flow/dcn_sampler/design.tcl constraints/dcn_sampler.func.sdc flow-inputs
+	@flow/stamp.sh $@ "threads=$(FLOW_THREADS) corners=SS TT FF" $(filter-out flow-inputs,$^)
 
 $(FLOW_SAMPLER_VIEWS) &: build/dcn_sampler/abstract/inputs.sha256
 	@echo "dcn_sampler: abstract"
-	@for corner in slow fast; do \
-	  FLOW_DESIGN=dcn_sampler FLOW_INPUT=build/dcn_sampler/place/dcn_sampler.odb FLOW_CORNERS=$$corner \
-	    FLOW_REPORTS=build/dcn_sampler/abstract FLOW_SDC=constraints/dcn_sampler.func.sdc \
-	    FLOW_DONT_USE="$(FLOW_DONT_USE_PLACE)" \
-	    $(FLOW_OPENROAD) flow/stages/abstract.tcl > build/dcn_sampler/abstract/abstract_$$corner.log 2>&1 \
+	@for corner in SS TT FF; do \
+	  FLOW_DESIGN=dcn_sampler FLOW_INPUT=build/dcn_sampler/place/dcn_sampler.odb FLOW_VIEW_CORNER=$$corner \
+	    FLOW_SPEF= FLOW_REPORTS=build/dcn_sampler/abstract FLOW_SDC=constraints/dcn_sampler.func.sdc \
+	    $(FLOW_OPENROAD) flow/stages/views.tcl > build/dcn_sampler/abstract/abstract_$$corner.log 2>&1 \
 	    || { rm -f $(FLOW_SAMPLER_VIEWS); tail -n 40 build/dcn_sampler/abstract/abstract_$$corner.log; exit 1; }; \
 	done

@@ -1,5 +1,9 @@
-# Top macros and the placed partition's views
+# Top macros and the partition's views: the early ones from its placed
+# database, or the hand-off views that the back-end stages name
 set partition_views build/dcn_sampler/abstract
+if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
+  set partition_views $::env(FLOW_PARTITION_VIEWS)
+}
 set macro_lefs [list \
   $platform/lef/fakeram_256x128.lef \
   $platform/lef/fakeram7_128x64.lef \
@@ -11,8 +15,8 @@ set memory_libs [list \
   $platform/lib/NLDM/fakeram7_128x64.lib \
   $platform/lib/NLDM/fakeregfile_64x64.lib]
 set macro_libs [dict create \
-  slow [concat $memory_libs $partition_views/dcn_sampler_slow.lib] \
-  fast [concat $memory_libs $partition_views/dcn_sampler_fast.lib]]
+  slow [concat $memory_libs $partition_views/dcn_sampler_SS.lib] \
+  fast [concat $memory_libs $partition_views/dcn_sampler_FF.lib]]
 
 # Top routing layers (M8 and M9 carry power), and the target density of
 # global placement. The placer's congestion estimate spreads each net over its

@@ -1,7 +1,9 @@
 # Partition views for the top, one corner a session
 #
 # With several corners loaded, a timing model takes the slow corner's clock to
-# output at every corner, so each corner is written in its own session.
+# output at every corner, so each corner is written in its own session. The
+# same script writes the early views from the placed database (wire estimated
+# from placement) and the hand-off views from the routed one (with its SPEF).
 set design $::env(FLOW_DESIGN)
 set corner $::env(FLOW_VIEW_CORNER)
 set reports $::env(FLOW_REPORTS)
@@ -28,16 +30,24 @@ source $platform/setRC.tcl
 # write_timing_model counts a port's driving cell into every arc from it, and
 # the top drives the pins with its own cells, so the views are written from
 # the constraints without their driving cells.
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {$::env(FLOW_SPEF) ne ""}]
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 read_sdc_strict $::env(FLOW_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
-read_spef $::env(FLOW_SPEF)
+
+if {$::env(FLOW_SPEF) ne ""} {
+  read_spef $::env(FLOW_SPEF)
+} else {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $reports/${design}_$corner.lib
-puts "views: $corner clock insertion [format %.1f [mean_clock_arrival clk]] ps"
+if {$::clock_tree_built} {
+  puts "views: $corner clock insertion [format %.1f [mean_clock_arrival clk]] ps"
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $reports/$design.lef
 }

@@ -88,8 +88,7 @@ foreach macro {fakeram7_256x32 fakeram_256x128 fakeram7_128x64 fakeregfile_64x64
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 if {$design eq "dcn_top"} {
-  set role [dict get {SS slow TT typical FF fast} $corner]
-  set view build/dcn_sampler/abstract/dcn_sampler_$role.lib
+  set view build/dcn_sampler/views/dcn_sampler_$corner.lib
   if {![file isfile $view]} {
     finish FAIL "$label: the partition's timing view is missing ($view)"
   }

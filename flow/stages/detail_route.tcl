@@ -1,0 +1,41 @@
+# Detailed route on the global route's guides
+set ::clock_tree_built 1
+source flow/common/load.tcl
+source flow/stages/stage_reports.tcl
+set reports $::env(FLOW_REPORTS)
+
+# Detailed routing starts only from a global route without overflow and with
+# setup slack at the slow corner above the floor
+set metrics [dict create]
+foreach {key value} [exec cat $::env(FLOW_GLOBAL_METRICS)] {
+  dict set metrics $key $value
+}
+foreach key {overflow setup_wns_slow_ps} {
+  if {![dict exists $metrics $key]} {
+    error "detailed route: $key missing from $::env(FLOW_GLOBAL_METRICS)"
+  }
+}
+if {[dict get $metrics overflow] > 0} {
+  error "detailed route: global route overflow [dict get $metrics overflow]"
+}
+if {[dict get $metrics setup_wns_slow_ps] < $::env(FLOW_ROUTE_SLACK_FLOOR)} {
+  error "detailed route: global route setup slack [dict get $metrics setup_wns_slow_ps] ps below $::env(FLOW_ROUTE_SLACK_FLOOR) ps"
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -verbose 1
+check_antennas -report_file $reports/antennas_routed.rpt
+
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set violations [regexp -all -line {^violation type} [exec cat $reports/route_drc.rpt]]
+}
+write_db $::env(FLOW_OUTPUT)
+
+# Timing on extracted wire
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/routed.spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $reports/routed.spef
+}
+write_stage_metrics [dict create router_violations $violations]
