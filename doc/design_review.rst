@@ -295,8 +295,11 @@ command's checks and the project's own scripts.
        and guide_ready and feat_ready by 134 and 95 ps through the reset
        tree.
      - medium
-     - Open. The port gate needs a copy of the reset request registered next
-       to each port edge, kept apart from the wide reset tree, so that the
-       path to the port starts at a nearby register.
-     - top placed timing (runs top-place-1 and top-place-2), reset_core and
-       reset_both bench runs
+     - Fixed. The ready register of each stream intake and the valid
+       register of the output buffer's head drive their ports directly and
+       are cleared by the reset request itself, kept apart from the applied
+       reset and its tree. The ports now close on the edge on which the applied
+       reset rises, one edge later than before, and the interface
+       specification moves that edge from the tenth to the eleventh.
+     - reset_core and reset_both bench runs. The next top placement must
+       show the paths to the stream ports met.

@@ -54,7 +54,7 @@ scan_out       out  8     clk      tied low in the RTL, driven once stitched
 The AXI4-Lite slave has no PROT signals. Its responses are OKAY (2'b00) and
 SLVERR (2'b10).
 
-From the tenth ``clk`` rising edge after ``rst_n`` falls until that reset
+From the eleventh ``clk`` rising edge after ``rst_n`` falls until that reset
 ends, ``feat_ready``, ``guide_ready``, ``out_valid``, ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` are 0. From the second ``cfg_clk``
 rising edge after ``cfg_rst_n`` falls until that reset ends, every AXI4-Lite

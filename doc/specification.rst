@@ -154,7 +154,9 @@ Head schedule. The two offset weight macros read side by side give one
 10 x 9 + 2 = 92 reads a position. A position occupies the sequencer for at
 least 108 cycles, so 16 cycles are left for the head's latency from its first
 read to the last offset buffer write. The head never holds up the sequencer as
-long as that latency stays within 16 cycles.
+long as that latency stays within 16 cycles. Its last offset buffer write
+comes 9 cycles after its last read (read data register, three dot product
+stages, rounding, kernel base, clamp and tap word), so 7 cycles are spare.
 
 Clamping. Position (s, X, r) with offsets (ox, oy, ot) = (off[3k], off[3k+1],
 off[3k+2]) gives, in 1/16 units::
@@ -400,10 +402,10 @@ Output buffer. The output buffer has two places. A place is reserved when a
 position starts and freed one cycle after the output handshake, because the
 sequencer registers the handshake, which comes from the east edge behind
 ``out_ready``'s input delay. From a position's start to
-its beat at the port takes about 127 cycles (108 taps, about 2 flushes and 17
-cycles of pipeline). With one place the next position would wait about 20
+its beat at the port takes about 129 cycles (108 taps, about 2 flushes and 19
+cycles of pipeline). With one place the next position would wait about 22
 cycles, counting the return of the place, and the rate would drop to about
-128 cycles a position. With two places and ``out_ready`` high the sequencer
+130 cycles a position. With two places and ``out_ready`` high the sequencer
 never waits for the buffer.
 
 Run and idle. ``CONTROL.run`` lets the engine start pictures. A picture
@@ -440,24 +442,35 @@ stage   content                                                        where
 9       accumulate (one-cycle loop: 24-bit add and hold mux)           partition
 10      partial output register                                        partition, north edge
 11      partial capture                                                top, east column
-12      sum of four partials                                           top
-13, 14  bias add and requantizer product                               top
-15      shift, round and saturate                                      top
-16      output register at the port                                    top, east edge
+12      four partials and bias to two words, bits 11:0 added           top
+13      bits 24:12 added with the registered carry                     top
+14      requantizer partial products reduced to two words              top
+15      product added in three 14-bit pieces                           top
+16      carry select of the pieces and shift                           top
+17      round and saturate                                             top
+18      output register at the port                                    top, east edge
 ======  =============================================================  =====================
 
-From the last tap's entry register to the output register is 16 cycles
-against the bound of 22, and ``out_valid`` is on the port in cycle 17. The
+From the last tap's entry register to the output register is 18 cycles
+against the bound of 22, and ``out_valid`` is on the port in cycle 19. The
 bound counts both partition crossings (tap entry at stage 0 and partial
 capture at stage 11), and each crossing is one register-to-register wire.
 The timing of the partition's ports that follows from this table is part of
 the interface specification (Quassia-DCN interface, section Partition port
 timing).
 
-The six spare cycles are kept for stages that timing proves necessary, such
-as a third requantizer stage or a split of the interpolation sum. They are
-not for the long wires. Each crossing must close in one cycle, so that the
-spare cycles stay with the logic. A stage added inside the partition moves
+Synthesis maps an adder as a ripple chain of about 38 ps a bit at SS, so an
+add of more than about 14 bits does not fit a stage beside other logic. Two
+of the six spare cycles therefore went to the east column. Stage 12 reduces
+the five terms in carry-save form and adds only bits 11:0, and stage 13 adds
+the upper bits with the registered carry. Stage 15 adds the requantizer's
+sum and carry words in three pieces of 14 bits, the upper two for a carry in
+of both 0 and 1, and stage 16 selects them by the carries before it shifts.
+
+The four spare cycles left are kept for stages that timing proves necessary,
+such as a split of the interpolation sum. They are not for the long wires.
+Each crossing must close in one cycle, so that the spare cycles stay with the
+logic. A stage added inside the partition moves
 its port timing and is therefore a change of this specification.
 
 Throughput
@@ -663,17 +676,21 @@ while any core logic is in reset, and the slave never sees a half-reset core.
 In the same way, where the core domain reads the ``cfg_clk`` domain's reset it
 does so through two ``clk`` flip-flops.
 
-The stream ports close as soon as the reset request (the synchronizer's
-output AND the acknowledgement) is high. The core logic takes the applied
-reset one ``clk`` cycle later, from a register, so that the reset tree of
-some 5,000 flip-flops has a whole cycle, and the stream ports open again
-only once the applied reset has fallen. Every port's ready and valid are
-therefore low in every cycle in which the logic behind it is in reset. As a
-combinational gate on the port, the request alone drove the reset tree and
-missed the 450 ps output budget by 87 ps at placement (run top-place-1). The
-partitions' ``rst`` is the applied core reset, and each partition registers
-it at its entry like its other inputs, so a partition leaves reset one cycle
-after the top.
+The reset request (the synchronizer's output AND the acknowledgement) acts
+on several registers at the same edge. One gives the applied core reset,
+which drives the reset tree of some 5,000 flip-flops and so has a whole
+cycle to spread. The others sit at the port edges and drive the ports
+directly. They are the ready register of each stream intake at the west
+edge and the valid register of the output buffer's head at the east edge,
+and the request clears them itself. The stream ports therefore close on the
+edge on which the applied reset rises, and they open again once it has fallen, so every
+port's ready and valid are low in exactly the cycles in which the logic
+behind it is in reset. No reset wire reaches a port output within its own
+cycle. A gate on the ports from the request or from the applied reset missed
+the 450 ps output budget at placement by 87 ps (run top-place-1) and by
+154 ps at ``out_valid`` (run top-place-2). The partitions' ``rst`` is the
+applied core reset, and each partition registers it at its entry like its
+other inputs, so a partition leaves reset one cycle after the top.
 
 The slave's READY outputs and the acknowledgement are registered on the same
 ``cfg_clk`` edge, one edge after the second carry stage holds the reset.
@@ -706,8 +723,8 @@ clk edge    event
 before 1    synchronizer output asserts
 6           second ``cfg_clk`` carry stage holds the reset
 8           READY outputs registered low, acknowledgement registered in ``cfg_clk``
-9           acknowledgement registered in ``clk``, stream ports closed
-10          applied reset registered high
+9           acknowledgement registered in ``clk``, reset request high
+10          applied reset and port registers loaded, stream ports closed
 11          top registers cleared, partitions register ``rst``
 12          partition registers cleared
 ==========  =====================================================================

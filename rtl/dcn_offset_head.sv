@@ -1,8 +1,9 @@
 // Offset head: takes one guide beat per position and turns it into the 27 tap
 // coordinates of that position. It reads the 92 offset weight rows in the
-// order bias row 81+m, weight rows 8m..8m+7, forms one dot product a cycle,
-// then rounds, saturates, adds the kernel base and clamps one axis a cycle.
-// Each tap's word goes to the offset buffer half that the sequencer is not
+// order bias row 81+m, weight rows 8m..8m+7 and starts one dot product a
+// cycle, which is reduced in carry-save form over three stages. It then
+// rounds, saturates, adds the kernel base and clamps one axis a cycle. Each
+// tap's word goes to the offset buffer half that the sequencer is not
 // reading, and the half is flagged ready after its tap 26.
 module dcn_offset_head (
   input  logic         clk,
@@ -31,6 +32,21 @@ module dcn_offset_head (
   // Row tag: {last row, tap, kernel index of the axis, axis}
   localparam int TAG_BITS = 10;
 
+  // Carry-save rows of one dot product: 8 for each of the 16 products, the
+  // bias and one constant, and the row count after each level of 3:2
+  // compression
+  localparam int PRODUCT_ROWS = 130;
+  localparam int TREE_LEVELS = 11;
+  localparam int FIRST_LEVELS = 7;
+  localparam int ROWS [TREE_LEVELS + 1] = '{130, 87, 58, 39, 26, 18, 12, 8, 6, 4, 3, 2};
+
+  // The products are formed in Baugh-Wooley form and the bias with its sign
+  // bit inverted, so that no row needs a sign extension. Each product then
+  // owes 2^8 - 2^15 and the bias -2^15, all taken modulo 2^20 in this row.
+  localparam logic [19:0] PRODUCT_CORRECTION = 20'(16 * (2**8 - 2**15) - 2**15);
+
+  logic [9:0]          width;
+  logic [9:0]          height;
   logic [9:0]          column;
   logic [2:0]          row;
   logic                first_strip;
@@ -45,6 +61,8 @@ module dcn_offset_head (
   logic                done;
   logic                guide_clk;
   logic [127:0]        guide;
+  logic [10:0]         column_reach;
+  logic [9:0]          last_column;
   logic [9:0]          low_column;
   logic [9:0]          high_column;
   logic [4:0]          low_slot;
@@ -74,16 +92,19 @@ module dcn_offset_head (
   logic                bias_clk;
   logic [127:0]        bias_row_data;
   logic signed [15:0]  bias_lane;
-  logic                product_clk;
-  logic signed [15:0]  product [16];
-  logic signed [15:0]  product_bias;
-  logic                product_valid;
-  logic [TAG_BITS-1:0] product_tag;
-  logic                half_sum_clk;
-  logic signed [18:0]  half_sum [2];
-  logic signed [15:0]  half_sum_bias;
-  logic                half_sum_valid;
-  logic [TAG_BITS-1:0] half_sum_tag;
+  logic [19:0]         tree [FIRST_LEVELS + 1][PRODUCT_ROWS];
+  logic [19:0]         tail [TREE_LEVELS - FIRST_LEVELS + 1][ROWS[FIRST_LEVELS]];
+  logic                rows_clk;
+  logic [19:0]         rows [ROWS[FIRST_LEVELS]];
+  logic                rows_valid;
+  logic [TAG_BITS-1:0] rows_tag;
+  logic                pair_clk;
+  logic [19:0]         pair_sum;
+  logic [19:0]         pair_carry;
+  logic                pair_valid;
+  logic [TAG_BITS-1:0] pair_tag;
+  logic [10:0]         dot_low;
+  logic [9:0]          dot_high [2];
   logic signed [19:0]  dot;
   logic                dot_valid;
   logic [TAG_BITS-1:0] dot_tag;
@@ -99,8 +120,10 @@ module dcn_offset_head (
   logic                coordinate_valid;
   logic [7:0]          coordinate_tag;
   logic [1:0]          coordinate_axis;
-  logic [4:0]          coordinate_tap;
-  logic                coordinate_last;
+  logic                clamped_valid;
+  logic [7:0]          clamped_tag;
+  logic [8:0]          clamped_word;
+  logic [1:0]          clamped_axis;
   logic signed [16:0]  low;
   logic signed [16:0]  high;
   logic                below_low;
@@ -112,14 +135,22 @@ module dcn_offset_head (
   logic [7:0]          tap_y;
   logic                buffer_last;
 
+  // Picture size. The registers change only while the engine is idle, and we
+  // keep a copy here so that the wire from the register block is a path of
+  // its own.
+  always_ff @(posedge clk) begin
+    width <= picture_width;
+    height <= picture_height;
+  end
+
   // Position loop
   dcn_position_counter #(
     .BASE_BITS (5)
   ) u_position (
     .clk            (clk),
     .core_reset     (core_reset),
-    .picture_width  (picture_width),
-    .picture_height (picture_height),
+    .picture_width  (width),
+    .picture_height (height),
     .advance        (done),
     .column         (column),
     .row            (row),
@@ -138,8 +169,8 @@ module dcn_offset_head (
   ) u_port_position (
     .clk            (clk),
     .core_reset     (core_reset),
-    .picture_width  (picture_width),
-    .picture_height (picture_height),
+    .picture_width  (width),
+    .picture_height (height),
     .advance        (guide_accepted),
     .column         (),
     .row            (),
@@ -189,13 +220,15 @@ module dcn_offset_head (
     guide <= guide_data;
   end
 
-  // Clamp bounds of the position, in whole pixels
+  // Clamp bounds of the position, in whole pixels. The position counter
+  // holds still from a position's start to its last offset buffer write, so
+  // the bounds follow it freely and settle long before the first clamp.
   always_ff @(posedge clk) begin
-    if (start) begin
-      low_column <= (column > 10'd7) ? column - 10'd7 : 10'd0;
-      high_column <= ({1'b0, column} + 11'd7 < {1'b0, picture_width}) ? column + 10'd7 : picture_width - 10'd1;
-      high_row <= (rows_left < 11'd12) ? rows_left[3:0] + 4'd3 : 4'd15;
-    end
+    column_reach <= {1'b0, column} + 11'd7;
+    last_column <= width - 10'd1;
+    low_column <= (column > 10'd7) ? column - 10'd7 : 10'd0;
+    high_column <= (column_reach < {1'b0, width}) ? column_reach[9:0] : last_column;
+    high_row <= (rows_left < 11'd12) ? rows_left[3:0] + 4'd3 : 4'd15;
   end
 
   // The same bounds as slots of the ring
@@ -313,44 +346,110 @@ module dcn_offset_head (
     endcase
   end
 
-  // Guide times weight products
-  dcn_clock_gate u_product_gate (
+  // Partial product rows. Row 8c+k holds guide[c] times bit k of the
+  // weight, and row 7 of each product holds the weight's sign bit.
+  always_comb begin
+    for (int level = 0; level <= FIRST_LEVELS; level++) begin
+      for (int r = 0; r < PRODUCT_ROWS; r++) begin
+        tree[level][r] = '0;
+      end
+    end
+
+    for (int c = 0; c < 16; c++) begin
+      for (int k = 0; k < 7; k++) begin
+        for (int i = 0; i < 7; i++) begin
+          tree[0][8*c + k][i + k] = guide[8*c + i] & offset_data[8*c + k];
+        end
+        tree[0][8*c + k][7 + k] = ~(guide[8*c + 7] & offset_data[8*c + k]);
+      end
+      for (int i = 0; i < 7; i++) begin
+        tree[0][8*c + 7][i + 7] = ~(guide[8*c + i] & offset_data[8*c + 7]);
+      end
+      tree[0][8*c + 7][14] = guide[8*c + 7] & offset_data[8*c + 7];
+    end
+
+    // The bias row comes last, so that the lane select in front of it is
+    // passed through the first level
+    tree[0][128] = PRODUCT_CORRECTION;
+    tree[0][129] = {4'd0, ~bias_lane[15], bias_lane[14:0]};
+
+    for (int level = 0; level < FIRST_LEVELS; level++) begin
+      for (int g = 0; g < ROWS[level] / 3; g++) begin
+        tree[level+1][2*g] = tree[level][3*g] ^ tree[level][3*g+1] ^ tree[level][3*g+2];
+        tree[level+1][2*g+1] = ((tree[level][3*g] & tree[level][3*g+1])
+                              | (tree[level][3*g] & tree[level][3*g+2])
+                              | (tree[level][3*g+1] & tree[level][3*g+2])) << 1;
+      end
+      for (int r = 3 * (ROWS[level] / 3); r < ROWS[level]; r++) begin
+        tree[level+1][r - ROWS[level] / 3] = tree[level][r];
+      end
+    end
+  end
+
+  // The last levels start from the registered rows
+  always_comb begin
+    for (int level = 0; level <= TREE_LEVELS - FIRST_LEVELS; level++) begin
+      for (int r = 0; r < ROWS[FIRST_LEVELS]; r++) begin
+        tail[level][r] = '0;
+      end
+    end
+
+    for (int r = 0; r < ROWS[FIRST_LEVELS]; r++) begin
+      tail[0][r] = rows[r];
+    end
+
+    for (int level = 0; level < TREE_LEVELS - FIRST_LEVELS; level++) begin
+      for (int g = 0; g < ROWS[FIRST_LEVELS + level] / 3; g++) begin
+        tail[level+1][2*g] = tail[level][3*g] ^ tail[level][3*g+1] ^ tail[level][3*g+2];
+        tail[level+1][2*g+1] = ((tail[level][3*g] & tail[level][3*g+1])
+                              | (tail[level][3*g] & tail[level][3*g+2])
+                              | (tail[level][3*g+1] & tail[level][3*g+2])) << 1;
+      end
+      for (int r = 3 * (ROWS[FIRST_LEVELS + level] / 3); r < ROWS[FIRST_LEVELS + level]; r++) begin
+        tail[level+1][r - ROWS[FIRST_LEVELS + level] / 3] = tail[level][r];
+      end
+    end
+  end
+
+  // First seven levels
+  dcn_clock_gate u_rows_gate (
     .clk         (clk),
     .enable      (weight_arrives),
     .test_enable (scan_enable),
-    .gated_clk   (product_clk)
+    .gated_clk   (rows_clk)
   );
 
-  always_ff @(posedge product_clk) begin
-    for (int c = 0; c < 16; c++) begin
-      product[c] <= $signed(guide[8*c +: 8]) * $signed(offset_data[8*c +: 8]);
+  always_ff @(posedge rows_clk) begin
+    for (int r = 0; r < ROWS[FIRST_LEVELS]; r++) begin
+      rows[r] <= tree[FIRST_LEVELS][r];
     end
-    product_bias <= bias_lane;
-    product_tag <= read_tag[2];
+    rows_tag <= read_tag[2];
   end
 
-  // Two sums of eight
-  dcn_clock_gate u_half_sum_gate (
+  // Last four levels
+  dcn_clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      (product_valid),
+    .enable      (rows_valid),
     .test_enable (scan_enable),
-    .gated_clk   (half_sum_clk)
+    .gated_clk   (pair_clk)
   );
 
-  always_ff @(posedge half_sum_clk) begin
-    half_sum[0] <= 19'(product[0]) + 19'(product[1]) + 19'(product[2]) + 19'(product[3])
-                 + 19'(product[4]) + 19'(product[5]) + 19'(product[6]) + 19'(product[7]);
-    half_sum[1] <= 19'(product[8]) + 19'(product[9]) + 19'(product[10]) + 19'(product[11])
-                 + 19'(product[12]) + 19'(product[13]) + 19'(product[14]) + 19'(product[15]);
-    half_sum_bias <= product_bias;
-    half_sum_tag <= product_tag;
+  always_ff @(posedge pair_clk) begin
+    pair_sum <= tail[TREE_LEVELS - FIRST_LEVELS][0];
+    pair_carry <= tail[TREE_LEVELS - FIRST_LEVELS][1];
+    pair_tag <= rows_tag;
   end
 
-  // Dot product with bias
+  // Dot product with bias. The upper half is added for both carries in, so
+  // that no ripple is longer than ten bits.
+  assign dot_low = {1'b0, pair_sum[9:0]} + {1'b0, pair_carry[9:0]};
+  assign dot_high[0] = pair_sum[19:10] + pair_carry[19:10];
+  assign dot_high[1] = pair_sum[19:10] + pair_carry[19:10] + 10'd1;
+
   always_ff @(posedge clk) begin
-    if (half_sum_valid) begin
-      dot <= 20'(half_sum[0]) + 20'(half_sum[1]) + 20'(half_sum_bias);
-      dot_tag <= half_sum_tag;
+    if (pair_valid) begin
+      dot <= {dot_low[10] ? dot_high[1] : dot_high[0], dot_low[9:0]};
+      dot_tag <= pair_tag;
     end
   end
 
@@ -392,8 +491,6 @@ module dcn_offset_head (
 
   // Clamp to the reach, the picture and the window
   assign coordinate_axis = coordinate_tag[1:0];
-  assign coordinate_tap = coordinate_tag[6:2];
-  assign coordinate_last = coordinate_tag[7];
 
   always_comb begin
     case (coordinate_axis)
@@ -426,8 +523,8 @@ module dcn_offset_head (
     end
   end
 
-  // Tap word. The column moves into the slot ring, with the slot of each
-  // candidate formed beside the compare rather than after it.
+  // The column moves into the slot ring, with the slot of each candidate
+  // formed beside the compare rather than after it
   always_comb begin
     if (below_low) begin
       clamped_x = {low_slot, 4'd0};
@@ -439,35 +536,47 @@ module dcn_offset_head (
   end
 
   always_ff @(posedge clk) begin
-    if (coordinate_valid & (coordinate_axis == 2'd0)) begin
-      tap_x <= clamped_x;
+    if (coordinate_valid) begin
+      clamped_word <= (coordinate_axis == 2'd0) ? clamped_x : {1'b0, clamped};
+      clamped_tag <= coordinate_tag;
     end
-    if (coordinate_valid & (coordinate_axis == 2'd1)) begin
-      tap_y <= clamped[7:0];
+  end
+
+  // Tap word
+  assign clamped_axis = clamped_tag[1:0];
+
+  always_ff @(posedge clk) begin
+    if (clamped_valid & (clamped_axis == 2'd0)) begin
+      tap_x <= clamped_word;
     end
-    if (coordinate_valid & (coordinate_axis == 2'd2)) begin
-      buffer_address <= {fill_half, coordinate_tap};
-      buffer_data <= {41'd0, clamped[5:0], tap_y, tap_x};
-      buffer_last <= coordinate_last;
+    if (clamped_valid & (clamped_axis == 2'd1)) begin
+      tap_y <= clamped_word[7:0];
+    end
+    if (clamped_valid & (clamped_axis == 2'd2)) begin
+      buffer_address <= {fill_half, clamped_tag[6:2]};
+      buffer_data <= {41'd0, clamped_word[5:0], tap_y, tap_x};
+      buffer_last <= clamped_tag[7];
     end
   end
 
   // Stage valid bits
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      product_valid <= 1'b0;
-      half_sum_valid <= 1'b0;
+      rows_valid <= 1'b0;
+      pair_valid <= 1'b0;
       dot_valid <= 1'b0;
       offset_valid <= 1'b0;
       coordinate_valid <= 1'b0;
+      clamped_valid <= 1'b0;
       buffer_write <= 1'b0;
     end else begin
-      product_valid <= weight_arrives;
-      half_sum_valid <= product_valid;
-      dot_valid <= half_sum_valid;
+      rows_valid <= weight_arrives;
+      pair_valid <= rows_valid;
+      dot_valid <= pair_valid;
       offset_valid <= dot_valid;
       coordinate_valid <= offset_valid;
-      buffer_write <= coordinate_valid & (coordinate_axis == 2'd2);
+      clamped_valid <= coordinate_valid;
+      buffer_write <= clamped_valid & (clamped_axis == 2'd2);
     end
   end
 

@@ -2,7 +2,7 @@
 module dcn_output_buffer (
   input  logic         clk,
   input  logic         core_reset,
-  input  logic         port_reset,
+  input  logic         reset_request,
   input  logic         scan_enable,
   input  logic         result_valid,
   input  logic [1:0]   result_pass,
@@ -68,19 +68,29 @@ module dcn_output_buffer (
   assign beat_stored = result_valid & (result_pass == 2'd3);
 
   // Head and tail; the head drives the port
-  assign out_valid = head_valid & ~port_reset;
-  assign beat_taken = out_valid & out_ready;
+  assign out_valid = head_valid;
+  assign beat_taken = head_valid & out_ready;
   assign head_load = beat_stored & (~head_valid | (beat_taken & ~tail_valid));
   assign head_shift = beat_taken & tail_valid;
   assign tail_load = beat_stored & head_valid & ~(beat_taken & ~tail_valid);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      head_valid <= 1'b0;
       tail_valid <= 1'b0;
     end else begin
-      head_valid <= head_load | head_shift | (head_valid & ~beat_taken);
       tail_valid <= tail_load | (tail_valid & ~beat_taken);
+    end
+  end
+
+  // head_valid drives out_valid at the east edge. The reset request clears it
+  // on the edge that raises the applied reset, so the port closes with the
+  // logic behind it and no reset wire reaches the port within a cycle. The
+  // applied reset still clears it after a request of a single cycle.
+  always_ff @(posedge clk) begin
+    if (reset_request | core_reset) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= head_load | head_shift | (head_valid & ~beat_taken);
     end
   end
 

@@ -27,6 +27,17 @@ module dcn_partial_adder (
   logic [4*24-1:0]   bias_select;
   logic [4*16-1:0]   multiplier_select;
   logic [4*6-1:0]    shift_select;
+  logic              split_valid;
+  logic [1:0]        split_pass;
+  logic              split_clk;
+  logic [4*12-1:0]   low_next;
+  logic [3:0]        low_carry_next;
+  logic [4*13-1:0]   high_sum_next;
+  logic [4*13-1:0]   high_carry_next;
+  logic [4*12-1:0]   low_sum;
+  logic [3:0]        low_carry;
+  logic [4*13-1:0]   high_sum;
+  logic [4*13-1:0]   high_carry;
   logic              sum_clk;
   logic [4*25-1:0]   sum_next;
 
@@ -38,11 +49,13 @@ module dcn_partial_adder (
     if (core_reset) begin
       pass <= '0;
       capture_valid <= 1'b0;
+      split_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
       pass <= pass + {1'b0, arrival};
       capture_valid <= arrival;
-      sum_valid <= capture_valid;
+      split_valid <= capture_valid;
+      sum_valid <= split_valid;
     end
   end
 
@@ -51,7 +64,10 @@ module dcn_partial_adder (
       capture_pass <= pass;
     end
     if (capture_valid) begin
-      sum_pass <= capture_pass;
+      split_pass <= capture_pass;
+    end
+    if (split_valid) begin
+      sum_pass <= split_pass;
     end
   end
 
@@ -88,7 +104,7 @@ module dcn_partial_adder (
     .gated_clk   (capture_clk)
   );
 
-  // Passes arrive at least 27 cycles apart and stages 12 to 15 take four, so
+  // Passes arrive at least 27 cycles apart and stages 12 to 17 take six, so
   // one settings register serves the whole east column pipeline
   always_ff @(posedge capture_clk) begin
     capture_data <= part_data;
@@ -99,14 +115,16 @@ module dcn_partial_adder (
 
   // Stage 12: four partials and the bias
   //
-  // The five terms are reduced in carry-save form and added once; as a chain
-  // of adders this stage was the top's deepest path. Sums wrap at 25 bits,
-  // which holds the full result.
+  // The five terms are reduced in carry-save form. Adders map as ripple
+  // chains, so the final 25-bit add is split. Bits 11:0 are added here, and
+  // their carry is registered with the upper halves of both words. Sums wrap
+  // at 25 bits, which holds the full result.
   for (genvar j = 0; j < 4; j++) begin : g_channel
     logic [4:0][24:0] level_1;
     logic [3:0][24:0] level_2;
     logic [2:0][24:0] level_3;
     logic [1:0][24:0] level_4;
+    logic [12:0]      low;
 
     for (genvar p = 0; p < 4; p++) begin : g_partial
       assign level_1[p] = 25'($signed(capture_data[96*p + 24*j +: 24]));
@@ -146,12 +164,34 @@ module dcn_partial_adder (
       .carry (level_4[1])
     );
 
-    assign sum_next[25*j +: 25] = level_4[0] + level_4[1];
+    // Lower half
+    assign low = {1'b0, level_4[0][11:0]} + {1'b0, level_4[1][11:0]};
+    assign low_next[12*j +: 12] = low[11:0];
+    assign low_carry_next[j] = low[12];
+    assign high_sum_next[13*j +: 13] = level_4[0][24:12];
+    assign high_carry_next[13*j +: 13] = level_4[1][24:12];
+
+    // Stage 13: upper half with the registered carry
+    assign sum_next[25*j +: 25] = {high_sum[13*j +: 13] + high_carry[13*j +: 13] + 13'(low_carry[j]), low_sum[12*j +: 12]};
+  end
+
+  dcn_clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
+    low_sum <= low_next;
+    low_carry <= low_carry_next;
+    high_sum <= high_sum_next;
+    high_carry <= high_carry_next;
   end
 
   dcn_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (capture_valid),
+    .enable      (split_valid),
     .test_enable (scan_enable),
     .gated_clk   (sum_clk)
   );

@@ -1,8 +1,8 @@
 // Configuration registers, lane staging and memory access on clk. We act once
 // on each request from the AXI4-Lite slave, when it is up and no response is
 // pending. Register accesses answer on the same edge, memory accesses go to
-// the weight store and answer when it is done. The response is held until the
-// request falls, and a core reset drops it.
+// the weight store and answer one cycle after it is done. The response is
+// held until the request falls, and a core reset drops it.
 module dcn_registers (
   input  logic             clk,
   input  logic             core_reset,
@@ -209,6 +209,26 @@ module dcn_registers (
 
   assign memory_write_data = {lane_three, staging};
 
+  // Memory read lane. The read data comes from the weight macros at both
+  // ends of the block, so the lane is registered here before it joins the
+  // response multiplexer.
+  logic        memory_answer;
+  logic [31:0] memory_lane;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      memory_answer <= 1'b0;
+    end else begin
+      memory_answer <= memory_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (memory_done) begin
+      memory_lane <= memory_write ? 32'd0 : memory_read_data[32*lane +: 32];
+    end
+  end
+
   // Response word
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -218,10 +238,10 @@ module dcn_registers (
       if (memory_go) begin
         memory_busy <= 1'b1;
       end
-      if (memory_done) begin
+      if (memory_answer) begin
         memory_busy <= 1'b0;
       end
-      if ((act & ~memory_go) | memory_done) begin
+      if ((act & ~memory_go) | memory_answer) begin
         response_valid <= 1'b1;
       end
 
@@ -238,9 +258,9 @@ module dcn_registers (
       response_error <= act_error;
       response_data <= (request_write | act_error) ? 32'd0 : register_read_data;
     end
-    if (memory_done) begin
+    if (memory_answer) begin
       response_error <= 1'b0;
-      response_data <= memory_write ? 32'd0 : memory_read_data[32*lane +: 32];
+      response_data <= memory_lane;
     end
   end
 

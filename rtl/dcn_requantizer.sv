@@ -1,8 +1,9 @@
 // Requantizer: multiplies each biased channel sum by its multiplier, then
-// rounds by the channel's shift and saturates to INT8. Stage 13 reduces the
-// 16 partial products of the 25 x 16 product to a sum and a carry word, stage
-// 14 adds the two, and stage 15 shifts, rounds and saturates. The settings
-// come from the partial adder's pass register.
+// rounds by the channel's shift and saturates to INT8. Stage 14 reduces the
+// 16 partial products of the 25 x 16 product to a sum and a carry word.
+// Stage 15 adds the two in three 14-bit pieces, the upper two for both
+// carries in, and stage 16 picks the pieces and shifts. Stage 17 rounds and
+// saturates. The settings come from the partial adder's pass register.
 module dcn_requantizer (
   input  logic               clk,
   input  logic               core_reset,
@@ -26,16 +27,28 @@ module dcn_requantizer (
 
   logic               reduced_valid;
   logic [1:0]         reduced_pass;
-  logic               product_valid;
-  logic [1:0]         product_pass;
+  logic               chunk_valid;
+  logic [1:0]         chunk_pass;
+  logic               shifted_valid;
+  logic [1:0]         shifted_pass;
   logic [24:0]        row_bits;
   logic [41:0]        tree [4][7][17];
   logic               reduced_clk;
   logic [41:0]        reduced_sum [4];
   logic [41:0]        reduced_carry [4];
-  logic               product_clk;
+  logic               chunk_clk;
+  logic [14:0]        chunk_low [4];
+  logic [14:0]        chunk_middle [4][2];
+  logic [13:0]        chunk_high [4][2];
+  logic [14:0]        middle [4];
+  logic [13:0]        high [4];
   logic signed [41:0] product [4];
   logic signed [42:0] shifted [4];
+  logic               shifted_clk;
+  logic [8:0]         shifted_low [4];
+  logic [3:0]         shifted_sign;
+  logic [3:0]         upper_any;
+  logic [3:0]         upper_all;
   logic [7:0]         rounded [4];
   logic [3:0]         above;
   logic [3:0]         below;
@@ -45,12 +58,14 @@ module dcn_requantizer (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       reduced_valid <= 1'b0;
-      product_valid <= 1'b0;
+      chunk_valid <= 1'b0;
+      shifted_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       reduced_valid <= sum_valid;
-      product_valid <= reduced_valid;
-      result_valid <= product_valid;
+      chunk_valid <= reduced_valid;
+      shifted_valid <= chunk_valid;
+      result_valid <= shifted_valid;
     end
   end
 
@@ -59,14 +74,17 @@ module dcn_requantizer (
       reduced_pass <= sum_pass;
     end
     if (reduced_valid) begin
-      product_pass <= reduced_pass;
+      chunk_pass <= reduced_pass;
     end
-    if (product_valid) begin
-      result_pass <= product_pass;
+    if (chunk_valid) begin
+      shifted_pass <= chunk_pass;
+    end
+    if (shifted_valid) begin
+      result_pass <= shifted_pass;
     end
   end
 
-  // Stage 13: partial products and carry-save reduction
+  // Stage 14: partial products and carry-save reduction
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       for (int level = 0; level < 7; level++) begin
@@ -109,31 +127,63 @@ module dcn_requantizer (
     end
   end
 
-  // Stage 14: product
-  dcn_clock_gate u_product_gate (
+  // Stage 15: sum and carry words added in three pieces. Adders map as
+  // ripple chains, so no piece is wider than 14 bits.
+  dcn_clock_gate u_chunk_gate (
     .clk         (clk),
     .enable      (reduced_valid),
     .test_enable (scan_enable),
-    .gated_clk   (product_clk)
+    .gated_clk   (chunk_clk)
   );
 
-  always_ff @(posedge product_clk) begin
+  always_ff @(posedge chunk_clk) begin
     for (int j = 0; j < 4; j++) begin
-      product[j] <= reduced_sum[j] + reduced_carry[j];
+      chunk_low[j] <= {1'b0, reduced_sum[j][13:0]} + {1'b0, reduced_carry[j][13:0]};
+      chunk_middle[j][0] <= {1'b0, reduced_sum[j][27:14]} + {1'b0, reduced_carry[j][27:14]};
+      chunk_middle[j][1] <= {1'b0, reduced_sum[j][27:14]} + {1'b0, reduced_carry[j][27:14]} + 15'd1;
+      chunk_high[j][0] <= reduced_sum[j][41:28] + reduced_carry[j][41:28];
+      chunk_high[j][1] <= reduced_sum[j][41:28] + reduced_carry[j][41:28] + 14'd1;
     end
   end
 
-  // Stage 15: shift, round and saturate.
-  // We shift 2z right by n and round with one more halving step, which gives
-  // round_shift(z, n) for every n from 0 to 63 without a special case for 0.
-  // Saturation is decided on the shifted value t itself: the result exceeds
-  // 127 exactly when t >= 255 and falls below -128 exactly when t <= -258.
+  // Stage 16: carry select and shift.
+  // We shift 2z right by n and round with one more halving step in stage 17,
+  // which gives round_shift(z, n) for every n from 0 to 63 without a special
+  // case for 0. Only the nine low bits of the shifted value t, its sign and
+  // two summaries of bits 41:8 go on.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
+      middle[j] = chunk_low[j][14] ? chunk_middle[j][1] : chunk_middle[j][0];
+      high[j] = middle[j][14] ? chunk_high[j][1] : chunk_high[j][0];
+      product[j] = {high[j], middle[j][13:0], chunk_low[j][13:0]};
       shifted[j] = $signed({product[j], 1'b0}) >>> pass_shift[6*j +: 6];
-      rounded[j] = 8'((shifted[j][8:0] + 9'd1) >> 1);
-      above[j] = ~shifted[j][42] & ((|shifted[j][41:8]) | (&shifted[j][7:0]));
-      below[j] = shifted[j][42] & (~(&shifted[j][41:9]) | (~shifted[j][8] & ~(&shifted[j][7:0])));
+    end
+  end
+
+  dcn_clock_gate u_shifted_gate (
+    .clk         (clk),
+    .enable      (chunk_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (shifted_clk)
+  );
+
+  always_ff @(posedge shifted_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      shifted_low[j] <= shifted[j][8:0];
+      shifted_sign[j] <= shifted[j][42];
+      upper_any[j] <= |shifted[j][41:8];
+      upper_all[j] <= &shifted[j][41:9];
+    end
+  end
+
+  // Stage 17: round and saturate.
+  // The result exceeds 127 exactly when t >= 255 and falls below -128
+  // exactly when t <= -258.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      rounded[j] = 8'((shifted_low[j] + 9'd1) >> 1);
+      above[j] = ~shifted_sign[j] & (upper_any[j] | (&shifted_low[j][7:0]));
+      below[j] = shifted_sign[j] & (~upper_all[j] | (~shifted_low[j][8] & ~(&shifted_low[j][7:0])));
       if (above[j]) begin
         result_next[8*j +: 8] = 8'h7F;
       end else if (below[j]) begin
@@ -146,7 +196,7 @@ module dcn_requantizer (
 
   dcn_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (product_valid),
+    .enable      (shifted_valid),
     .test_enable (scan_enable),
     .gated_clk   (result_clk)
   );

@@ -3,12 +3,11 @@ module dcn_reset_control (
   input  logic clk,
   input  logic core_reset_n,
   input  logic cfg_reset_ack,
-  output logic port_reset,
+  output logic reset_request,
   output logic core_reset
 );
 
   logic reset_ack;
-  logic reset_request;
 
   // Acknowledge from cfg_clk
   always_ff @(posedge clk) begin
@@ -20,12 +19,10 @@ module dcn_reset_control (
   assign reset_request = ~core_reset_n & reset_ack;
 
   // The logic takes the reset one cycle later from a register, so that the
-  // wide reset tree has a whole cycle. The stream ports close at once and
-  // open only after the logic has left reset.
+  // wide reset tree has a whole cycle. The stream ports close in the same
+  // cycle from their own registers, which load the request directly.
   always_ff @(posedge clk) begin
     core_reset <= reset_request;
   end
-
-  assign port_reset = reset_request | core_reset;
 
 endmodule

@@ -2,7 +2,7 @@
 module dcn_stream_intake (
   input  logic         clk,
   input  logic         core_reset,
-  input  logic         port_reset,
+  input  logic         reset_request,
   input  logic         scan_enable,
   input  logic         in_enable,
   input  logic [127:0] in_data,
@@ -26,7 +26,7 @@ module dcn_stream_intake (
   logic [127:0] entry_1;
 
   // Handshakes
-  assign in_ready = ready_q & in_enable & ~port_reset;
+  assign in_ready = ready_q & in_enable;
   assign push = in_valid & in_ready;
   assign out_valid = (count != 2'd0);
   assign pop = out_valid & out_ready;
@@ -35,14 +35,25 @@ module dcn_stream_intake (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       count <= '0;
-      ready_q <= 1'b1;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
     end else begin
       count <= count_next;
-      ready_q <= (count_next != 2'd2);
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ pop;
+    end
+  end
+
+  // The ready register sits at the port and is cleared by the reset request
+  // itself, not by the applied reset, so that the path to in_ready stays
+  // short. It is low in exactly the cycles in which the logic is in reset.
+  always_ff @(posedge clk) begin
+    if (reset_request) begin
+      ready_q <= 1'b0;
+    end else if (core_reset) begin
+      ready_q <= 1'b1;
+    end else begin
+      ready_q <= (count_next != 2'd2);
     end
   end
 

@@ -47,8 +47,8 @@ module dcn_top (
   logic core_reset_n;
   logic cfg_reset_n;
   logic cfg_reset_ack;
+  logic reset_request;
   logic core_reset;
-  logic port_reset;
 
   // Register requests
   logic        request_valid;
@@ -164,7 +164,7 @@ module dcn_top (
     .clk           (clk),
     .core_reset_n  (core_reset_n),
     .cfg_reset_ack (cfg_reset_ack),
-    .port_reset    (port_reset),
+    .reset_request (reset_request),
     .core_reset    (core_reset)
   );
 
@@ -249,31 +249,31 @@ module dcn_top (
 
   // West column: stream intake
   dcn_stream_intake u_feat_intake (
-    .clk         (clk),
-    .core_reset  (core_reset),
-    .port_reset  (port_reset),
-    .scan_enable (scan_enable),
-    .in_enable   (1'b1),
-    .in_data     (feat_data),
-    .in_valid    (feat_valid),
-    .in_ready    (feat_ready),
-    .out_data    (feat_beat),
-    .out_valid   (feat_beat_valid),
-    .out_ready   (feat_beat_ready)
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .reset_request (reset_request),
+    .scan_enable   (scan_enable),
+    .in_enable     (1'b1),
+    .in_data       (feat_data),
+    .in_valid      (feat_valid),
+    .in_ready      (feat_ready),
+    .out_data      (feat_beat),
+    .out_valid     (feat_beat_valid),
+    .out_ready     (feat_beat_ready)
   );
 
   dcn_stream_intake u_guide_intake (
-    .clk         (clk),
-    .core_reset  (core_reset),
-    .port_reset  (port_reset),
-    .scan_enable (scan_enable),
-    .in_enable   (guide_enable),
-    .in_data     (guide_data),
-    .in_valid    (guide_valid),
-    .in_ready    (guide_ready),
-    .out_data    (guide_beat),
-    .out_valid   (guide_beat_valid),
-    .out_ready   (guide_beat_ready)
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .reset_request (reset_request),
+    .scan_enable   (scan_enable),
+    .in_enable     (guide_enable),
+    .in_data       (guide_data),
+    .in_valid      (guide_valid),
+    .in_ready      (guide_ready),
+    .out_data      (guide_beat),
+    .out_valid     (guide_beat_valid),
+    .out_ready     (guide_beat_ready)
   );
 
   // West column: window writer, offset head, offset buffer, tap sequencer
@@ -485,18 +485,18 @@ module dcn_top (
   );
 
   dcn_output_buffer u_output_buffer (
-    .clk          (clk),
-    .core_reset   (core_reset),
-    .port_reset   (port_reset),
-    .scan_enable  (scan_enable),
-    .result_valid (result_valid),
-    .result_pass  (result_pass),
-    .result_data  (result_data),
-    .beat_stored  (beat_stored),
-    .beat_taken   (beat_taken),
-    .out_data     (out_data),
-    .out_valid    (out_valid),
-    .out_ready    (out_ready)
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .reset_request (reset_request),
+    .scan_enable   (scan_enable),
+    .result_valid  (result_valid),
+    .result_pass   (result_pass),
+    .result_data   (result_data),
+    .beat_stored   (beat_stored),
+    .beat_taken    (beat_taken),
+    .out_data      (out_data),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready)
   );
 
 endmodule
