@@ -74,7 +74,7 @@ build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha256
 endef
 
 $(eval $(call flow_stage,dcn_sampler,floorplan,build/dcn_sampler/synth/dcn_sampler.v,flow/dcn_sampler/floorplan.tcl))
-$(eval $(call flow_stage,dcn_sampler,macros,build/dcn_sampler/floorplan/dcn_sampler.odb,flow/dcn_sampler/macros.tcl))
+$(eval $(call flow_stage,dcn_sampler,macros,build/dcn_sampler/floorplan/dcn_sampler.odb,flow/dcn_sampler/macros.tcl,flow/common/macro_grid.tcl))
 $(eval $(call flow_stage,dcn_sampler,taps,build/dcn_sampler/macros/dcn_sampler.odb,flow/stages/taps.tcl))
 $(eval $(call flow_stage,dcn_sampler,grid,build/dcn_sampler/taps/dcn_sampler.odb,flow/dcn_sampler/grid.tcl))
 $(eval $(call flow_stage,dcn_sampler,scan,build/dcn_sampler/grid/dcn_sampler.odb,flow/stages/scan.tcl,scripts/scan/scan_swap.tcl))
@@ -87,7 +87,7 @@ FLOW_SAMPLER_VIEWS := build/dcn_sampler/abstract/dcn_sampler.lef \
                       build/dcn_sampler/abstract/dcn_sampler_FF.lib
 
 $(eval $(call flow_stage,dcn_top,floorplan,build/dcn_top/synth/dcn_top.v,flow/dcn_top/floorplan.tcl,$(FLOW_SAMPLER_VIEWS)))
-$(eval $(call flow_stage,dcn_top,macros,build/dcn_top/floorplan/dcn_top.odb,flow/dcn_top/macros.tcl,$(FLOW_SAMPLER_VIEWS)))
+$(eval $(call flow_stage,dcn_top,macros,build/dcn_top/floorplan/dcn_top.odb,flow/dcn_top/macros.tcl,flow/common/macro_grid.tcl $(FLOW_SAMPLER_VIEWS)))
 $(eval $(call flow_stage,dcn_top,taps,build/dcn_top/macros/dcn_top.odb,flow/stages/taps.tcl,$(FLOW_SAMPLER_VIEWS)))
 $(eval $(call flow_stage,dcn_top,grid,build/dcn_top/taps/dcn_top.odb,flow/dcn_top/grid.tcl,$(FLOW_SAMPLER_VIEWS)))
 $(eval $(call flow_stage,dcn_top,scan,build/dcn_top/grid/dcn_top.odb,flow/stages/scan.tcl,scripts/scan/scan_swap.tcl $(FLOW_SAMPLER_VIEWS)))

@@ -1,5 +1,6 @@
 # Bank stacks and partition pins
 source flow/common/load.tcl
+source flow/common/macro_grid.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,7 +13,7 @@ set die [$block getDieArea]
 # even banks in the west stack, mirrored so that their pins face east, odd
 # banks in the east stack with their pins facing west. Each stack stands flush
 # with its edge of the die and runs south to north in bank order, from one band
-# of 15 rows above the core's south edge.
+# of 15 rows above the core's south edge, raised to the pins' track grid.
 set banks [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
@@ -25,7 +26,7 @@ foreach inst [$block getInsts] {
 
 set bank_width [[[dict get $banks 0] getMaster] getWidth]
 set bank_height [[[dict get $banks 0] getMaster] getHeight]
-set stack_bottom [expr {[$core yMin] + round(15 * 0.27 * $dbu)}]
+set stack_bottom [memory_y [expr {[$core yMin] + round(15 * 0.27 * $dbu)}]]
 set orientations [dict create]
 dict for {index inst} $banks {
   if {$index % 2 == 0} {

@@ -1,5 +1,6 @@
 # Partitions, memories and top pins
 source flow/common/load.tcl
+source flow/common/macro_grid.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,7 +39,11 @@ proc place_macro_at {role x y orientation} {
   global macros orientations
   set inst [dict get $macros $role]
   $inst setOrient $orientation
-  $inst setLocation [on_sites $x] [on_rows $y]
+  if {[string match u_sampler_* $role]} {
+    $inst setLocation [partition_x [on_sites $x]] [on_rows $y]
+  } else {
+    $inst setLocation [on_sites $x] [memory_y [on_rows $y]]
+  }
   $inst setPlacementStatus FIRM
   dict set orientations [$inst getName] $orientation
   return [[$inst getBBox] yMax]
