@@ -12,7 +12,14 @@ proc memory_y {y} {
   return [expr {$y + ((-$y) % $pitch + $pitch) % $pitch}]
 }
 
-proc partition_x {x} {
+# Sites keep their place too, so the partition moves east in whole sites
+proc partition_x {x site_width} {
   set pitch 48
-  return [expr {$x + ((-$x) % $pitch + $pitch) % $pitch}]
+  for {set step 0} {$step < $pitch} {incr step} {
+    if {$x % $pitch == 0} {
+      return $x
+    }
+    incr x $site_width
+  }
+  error "no x on both the site grid and the M5 tracks near $x"
 }

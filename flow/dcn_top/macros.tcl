@@ -36,11 +36,11 @@ foreach inst [$block getInsts] {
 # Returns the top edge of the placed macro
 set orientations [dict create]
 proc place_macro_at {role x y orientation} {
-  global macros orientations
+  global macros orientations site_width
   set inst [dict get $macros $role]
   $inst setOrient $orientation
   if {[string match u_sampler_* $role]} {
-    $inst setLocation [partition_x [on_sites $x]] [on_rows $y]
+    $inst setLocation [partition_x [on_sites $x] $site_width] [on_rows $y]
   } else {
     $inst setLocation [on_sites $x] [memory_y [on_rows $y]]
   }
