@@ -121,17 +121,24 @@ module dcn_weight_store (
     offset_data <= {offset_read_high, offset_read_low};
   end
 
-  // Access completion, two cycles after the request like a datapath read
-  logic       access_issued;
-  logic [2:0] access_target;
+  // Access completion, three cycles after the request. The word is read like
+  // a datapath word and then held for a cycle in a register of its own,
+  // because the weight macros stand at both ends of the block and the
+  // register file at the middle of its north edge.
+  logic         access_issued;
+  logic         access_read;
+  logic [2:0]   access_target;
+  logic [127:0] selected_data;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       access_issued <= 1'b0;
+      access_read <= 1'b0;
       memory_done <= 1'b0;
     end else begin
       access_issued <= memory_request;
-      memory_done <= access_issued;
+      access_read <= access_issued;
+      memory_done <= access_read;
     end
   end
 
@@ -142,11 +149,17 @@ module dcn_weight_store (
   end
 
   always_comb begin
-    memory_read_data = offset_data;
+    selected_data = offset_data;
     for (int p = 0; p < 4; p++) begin
       if (access_target == 3'(p + 1)) begin
-        memory_read_data = conv_data[128*p +: 128];
+        selected_data = conv_data[128*p +: 128];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_read) begin
+      memory_read_data <= selected_data;
     end
   end
 
