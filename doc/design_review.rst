@@ -301,5 +301,5 @@ command's checks and the project's own scripts.
        reset and its tree. The ports now close on the edge on which the applied
        reset rises, one edge later than before, and the interface
        specification moves that edge from the tenth to the eleventh.
-     - reset_core and reset_both bench runs. The next top placement must
-       show the paths to the stream ports met.
+     - reset_core and reset_both bench runs; no path to a stream port
+       fails at placement in runs top-place-3 and top-place-4.
