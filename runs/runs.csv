@@ -16,3 +16,5 @@ sampler-route-2,f81f4dd,dcn_sampler,droute,-53.0,-1007.3,5.6,0,,6322,60.5,52808,
 sampler-place-4,c257541,dcn_sampler,place,-24.6,-262.7,-12.2,,,5915,57.8,48858,memory pins on M4 tracks (stacks 6 nm north); within the placed target
 top-place-3,f106a31,dcn_top,place,-67.0,-111.1,-11.7,,,5595,72.4,39678,fixed RTL paths pass; 4 endpoints left on the memory access read lane across the die
 top-place-4,bb5be09,dcn_top,place,-34.3,-164.8,-11.8,,,5598,72.5,39198,access word registered; inside the placed target; 8 endpoints left (offset head position counter)
+sampler-cts-4,c257541,dcn_sampler,cts_repair,-21.9,-42.5,4.0,,,6309,60.4,52924,tree and repair on sampler-place-4 (pins on track); insertion 320.2 ps
+sampler-route-3,c257541,dcn_sampler,groute,-26.8,-946.3,5.1,0,,6334,60.6,53107,no overflow; detailed route first pass without DRT-0255 at the bank pins; later passes not finished
