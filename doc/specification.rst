@@ -827,6 +827,14 @@ applies to a copy, and the ECO has its own sign-off configuration with the
 same limits, a frozen table and its own targets. The work is done when the
 updated database signs off.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit bb5be09, whose RTL files are those
+that the first full pass to GDS is built from. After the freeze, an RTL change
+needs a reason from a sign-off or flow report, a design review finding or a
+failing test, and its commit message gives that reason.
+
 Routing layers
 --------------
 

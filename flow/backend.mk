@@ -49,10 +49,11 @@ top-final: build/dcn_top/final/dcn_top.gds
 # One OpenROAD session a stage, as in flow.mk, with the stage's own settings
 # $(1) design, $(2) stage, $(3) input, $(4) script, $(5) other inputs,
 # $(6) corners, $(7) settings passed to the session's environment,
-# $(8) threads
+# $(8) threads. The settings go to the stamp in single quotes, since $(7) may
+# hold a double-quoted list.
 define backend_stage
 build/$(1)/$(2)/inputs.sha256: $(3) $(4) $(5) $(FLOW_COMMON) $(BACKEND_COMMON) flow/$(1)/design.tcl constraints/$(1).func.sdc $(FLOW_BANNED) flow-inputs
-	@flow/stamp.sh $$@ "threads=$(or $(8),$(FLOW_THREADS)) corners=$(6) dont_use=$$(FLOW_DONT_USE_PLACE) $(7)" $$(filter-out flow-inputs,$$^)
+	@flow/stamp.sh $$@ 'threads=$(or $(8),$(FLOW_THREADS)) corners=$(6) dont_use=$$(FLOW_DONT_USE_PLACE) $(7)' $$(filter-out flow-inputs,$$^)
 
 build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/inputs.sha256
 	@echo "$(1): $(2)"
