@@ -29,6 +29,7 @@ model-test:
 cases-check:
 	rm -rf $(BUILD)/cases-check
 	python3 model/generate_cases.py --out $(BUILD)/cases-check
+	python3 model/rounding_case.py --out $(BUILD)/cases-check
 	diff -r -x README.rst tests/cases $(BUILD)/cases-check
 
 # Bench, mutants and coverage on the RTL, through the sign-off command

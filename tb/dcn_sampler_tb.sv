@@ -11,8 +11,9 @@ module dcn_sampler_tb;
   localparam int PASS_TAPS     = 27;
 
   // Run length and bench limits
-  localparam int PASS_COUNT     = 160;
-  localparam int RESET_COUNT    = 6;
+  localparam int PASS_COUNT      = 160;
+  localparam int RESET_COUNT     = 6;
+  localparam int ROUNDING_PASSES = 4;
   localparam longint MAX_CYCLES = 100000;
 
   // Ports
@@ -462,6 +463,115 @@ module dcn_sampler_tb;
     end
   endtask
 
+  // Rounding steps. Each tap has odd fractions, so every trilinear weight is
+  // odd, and its eight neighbour words are written just before it so that each
+  // channel's sum of products is 2046 to 2049 modulo 4096. An error of one or
+  // two in that sum then moves the sample. Over the taps every channel meets
+  // each of the four residues with each parity of neighbours 0, 1 and 2.
+  task automatic rounding_passes();
+    int weight [BANKS];
+    int pixel [BANKS];
+    int partial;
+    int target;
+    int plan;
+    int taps_done;
+    bit found;
+    logic [2:0]  bank [BANKS];
+    logic [7:0]  address [BANKS];
+    logic [31:0] word [BANKS];
+    logic [4:0]  slot;
+    logic [3:0]  row;
+    logic [1:0]  frame;
+    logic [3:0]  fraction_x;
+    logic [3:0]  fraction_y;
+    logic [3:0]  fraction_t;
+    logic [4:0]  neighbour_slot;
+    logic [3:0]  neighbour_row;
+    logic [1:0]  neighbour_frame;
+
+    // Every bank free for a beat
+    if (held_count() != 0) begin
+      choose_quiet();
+      next_flush = 1'b1;
+      drive_cycle();
+    end
+
+    taps_done = 0;
+    for (int pass = 0; pass < ROUNDING_PASSES; pass++) begin
+      for (int k = 0; k < PASS_TAPS; k++) begin
+        slot = 5'(random_word());
+        row = 4'(random_word());
+        frame = 2'(random_word());
+        fraction_x = 4'(2 * random_range(0, 7) + 1);
+        fraction_y = 4'(2 * random_range(0, 7) + 1);
+        fraction_t = 4'(2 * random_range(0, 7) + 1);
+        for (int n = 0; n < BANKS; n++) begin
+          neighbour_slot = slot + 5'(n & 1);
+          neighbour_row = row + 4'((n >> 1) & 1);
+          neighbour_frame = frame + 2'((n >> 2) & 1);
+          bank[n] = {neighbour_frame[0], neighbour_row[0], neighbour_slot[0]};
+          address[n] = {neighbour_frame[1], neighbour_row[3:1], neighbour_slot[4:1]};
+          weight[n] = (((n >> 2) & 1) != 0 ? int'(fraction_t) : 16 - int'(fraction_t))
+                    * (((n >> 1) & 1) != 0 ? int'(fraction_y) : 16 - int'(fraction_y))
+                    * ((n & 1) != 0 ? int'(fraction_x) : 16 - int'(fraction_x));
+        end
+
+        // Pixels 0 to 6 at random, pixel 7 solved for the residue
+        for (int c = 0; c < PARTITION_CHANNELS; c++) begin
+          plan = (taps_done + 5 * c) % 32;
+          target = 2046 + plan % 4;
+          found = 1'b0;
+          while (!found) begin
+            partial = 0;
+            for (int n = 0; n < BANKS - 1; n++) begin
+              pixel[n] = random_range(-128, 127);
+              if (n < 3) begin
+                pixel[n] = (pixel[n] & ~1) | ((plan >> (2 + n)) & 1);
+              end
+              partial += weight[n] * pixel[n];
+            end
+            for (int last = -128; last < 128 && !found; last++) begin
+              if ((((partial + weight[BANKS - 1] * last) % 4096) + 4096) % 4096 == target) begin
+                pixel[BANKS - 1] = last;
+                found = 1'b1;
+              end
+            end
+          end
+          for (int n = 0; n < BANKS; n++) begin
+            word[n][8 * c +: 8] = 8'(pixel[n]);
+          end
+        end
+
+        // Eight beats, a flush, then the tap
+        for (int n = 0; n < BANKS; n++) begin
+          choose_quiet();
+          next_beat = 1'b1;
+          beat_bank = bank[n];
+          beat_address = address[n];
+          beat_data = word[n];
+          drive_cycle();
+        end
+        choose_quiet();
+        next_flush = 1'b1;
+        drive_cycle();
+
+        choose_quiet();
+        if (k == 0) begin
+          pass_open = 1'b1;
+          pass_tap = 0;
+          passes_started++;
+        end
+        next_tap = 1'b1;
+        coordinate_x = {slot, fraction_x};
+        coordinate_y = {row, fraction_y};
+        coordinate_t = {frame, fraction_t};
+        tap_weights = {random_word(), random_word(), random_word(), random_word()};
+        drive_cycle();
+        taps_done++;
+      end
+    end
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
@@ -482,6 +592,7 @@ module dcn_sampler_tb;
     apply_reset(4);
     fill_window();
     run_passes();
+    rounding_passes();
 
     choose_quiet();
     repeat (PARTIAL_DELAY + 4) begin

@@ -17,10 +17,13 @@ module dcn_tb;
   localparam int  RESPONSE_CYCLES   = 16;
   localparam int  RELEASE_CYCLES    = 8;
 
-  // Ports close from the tenth clk edge after rst_n falls and from the second
-  // cfg_clk edge after cfg_rst_n falls. Both synchronizers hold their reset
-  // for two more edges after the port rises, unless scan_mode bypasses them.
-  localparam int CORE_CLOSE_EDGES = 10;
+  // No transfer is taken from the eleventh clk edge after rst_n falls or from
+  // the second cfg_clk edge after cfg_rst_n falls. The monitors sample in the
+  // low phase what the next rising edge takes, and the resets change a quarter
+  // period after a rising edge, so sample n of a low run is the one that edge n
+  // takes. Both synchronizers hold their reset for two more edges after the
+  // port rises, unless scan_mode bypasses them.
+  localparam int CORE_CLOSE_EDGES = 11;
   localparam int CFG_CLOSE_EDGES  = 2;
   localparam int HOLD_EDGES       = 2;
 
@@ -738,6 +741,9 @@ module dcn_tb;
   int host_finished = 0;
   bit host_stalls = 1'b0;
 
+  // First cfg_clk edge at which the last access was offered, as a clk cycle
+  longint host_offer_cycle = 0;
+
   // The access builders stay out of line: inlined at every call site they
   // multiply the generated code and the build time several times over.
   function automatic host_op_t blank_op();
@@ -867,6 +873,7 @@ module dcn_tb;
     bit b_done;
     bit ar_done;
     bit r_done;
+    bit offered;
     server_step();
     while (host_queue.size() != 0 && cfg_rst_n) begin
       op = host_queue.pop_front();
@@ -895,6 +902,7 @@ module dcn_tb;
       core_events = core_reset_events;
       request_step = 0;
       answer_step = -1;
+      offered = 1'b0;
       if (op.write && op.write_address[15:2] == CONTROL[15:2] && op.write_data[0] && op.write_strobe[0]) begin
         run_requested = 1'b1;
       end
@@ -916,6 +924,10 @@ module dcn_tb;
         s_axi_rready = !r_done && (host_stalls ? random_percent(50) : 1'b1);
         server_step();
         steps++;
+        if (!offered && (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)) begin
+          offered = 1'b1;
+          host_offer_cycle = cycle;
+        end
 
         // A reset of the slave drops the transfer
         if (cfg_reset_events != events) begin
@@ -1213,6 +1225,8 @@ module dcn_tb;
   endtask
 
   task automatic test_case(input string name);
+    streams_on = 1'b0;
+    restart_bench_streams();
     load_case(name);
     power_up_reset();
     run_pictures(1'b0);
@@ -1609,6 +1623,8 @@ module dcn_tb;
     string outcome;
     int index;
     int ticket;
+    longint reset_cycle;
+    longint offer_edge;
     logic [1:0] response;
     host_op_t op;
     kinds = '{"register write", "memory write", "register read", "memory read"};
@@ -1637,17 +1653,20 @@ module dcn_tb;
         cfg_align();
         if (offset < 0) begin
           rst_n = 1'b0;
+          reset_cycle = cycle;
           clk_step(-offset);
           ticket = post(op, kinds[kind]);
         end else begin
           ticket = post(op, kinds[kind]);
           clk_step(offset);
           rst_n = 1'b0;
+          reset_cycle = cycle;
         end
         clk_step(CORE_RESET_CYCLES);
         rst_n = 1'b1;
         host_wait(ticket);
         op = host_log[ticket];
+        offer_edge = host_offer_cycle - reset_cycle;
         response = kind < 2 ? op.write_response : op.read_response;
         if ((kind < 2 && !op.write_completed) || (kind >= 2 && !op.read_completed)) begin
           fail($sformatf("%s with a core reset %0d cycles in: no response", kinds[kind], offset));
@@ -1661,10 +1680,10 @@ module dcn_tb;
           outcome = {outcome, "?"};
         end
 
-        // Posted after the READY outputs fell, so taken after the reset
-        if (offset <= -CORE_CLOSE_EDGES && response != OKAY) begin
-          fail($sformatf("%s posted %0d cycles into a core reset: answered %s, expected OKAY after the reset",
-                         kinds[kind], -offset, response_name(response)));
+        // First offered to an edge that takes no transfer, so taken after the reset
+        if (offer_edge >= CORE_CLOSE_EDGES && response != OKAY) begin
+          fail($sformatf("%s first offered at clk edge %0d of a core reset: answered %s, expected OKAY after the reset",
+                         kinds[kind], offer_edge, response_name(response)));
         end
 
         // The shift register is never written in this loop
@@ -1727,7 +1746,10 @@ module dcn_tb;
       "workload": test_workload();
       "stalls": test_stalls();
       "backpressure": test_backpressure();
-      "edges": test_case("edges");
+      "edges": begin
+        test_case("edges");
+        test_case("rounding");
+      end
       "ring": test_case("ring");
       "strips": test_strips();
       "axi": test_axi();
