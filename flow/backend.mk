@@ -79,7 +79,10 @@ $(eval $(call backend_stage,dcn_sampler,cts_repair,build/dcn_sampler/cts/dcn_sam
 $(eval $(call backend_stage,dcn_sampler,groute,build/dcn_sampler/cts_repair/dcn_sampler.odb,flow/stages/global_route.tcl,,slow fast,))
 $(eval $(call backend_stage,dcn_sampler,route,build/dcn_sampler/groute/dcn_sampler.odb,flow/stages/detail_route.tcl,build/dcn_sampler/groute/metrics.txt,slow fast,$(call BACKEND_ROUTE,dcn_sampler),$(BACKEND_ROUTE_THREADS)))
 $(eval $(call backend_stage,dcn_sampler,eco,build/dcn_sampler/route/dcn_sampler.odb,flow/stages/eco.tcl,,slow fast,,$(BACKEND_ROUTE_THREADS)))
-$(eval $(call backend_stage,dcn_sampler,final,build/dcn_sampler/eco/dcn_sampler.odb,flow/stages/finish.tcl,,slow fast,))
+# The final stage reads the ECO's database. BACKEND_SAMPLER_FINISH_FROM names
+# another one (the routed database) when the ECO can't run.
+BACKEND_SAMPLER_FINISH_FROM ?= build/dcn_sampler/eco/dcn_sampler.odb
+$(eval $(call backend_stage,dcn_sampler,final,$(BACKEND_SAMPLER_FINISH_FROM),flow/stages/finish.tcl,,slow fast,))
 
 # Top, with the partition's views from its routed database. The placed top
 # keeps the early abstract, whose outline and pins are those of the routed one.

@@ -18,3 +18,6 @@ top-place-3,f106a31,dcn_top,place,-67.0,-111.1,-11.7,,,5595,72.4,39678,fixed RTL
 top-place-4,bb5be09,dcn_top,place,-34.3,-164.8,-11.8,,,5598,72.5,39198,access word registered; inside the placed target; 8 endpoints left (offset head position counter)
 sampler-cts-4,c257541,dcn_sampler,cts_repair,-21.9,-42.5,4.0,,,6309,60.4,52924,tree and repair on sampler-place-4 (pins on track); insertion 320.2 ps
 sampler-route-3,c257541,dcn_sampler,groute,-26.8,-946.3,5.1,0,,6334,60.6,53107,no overflow; detailed route first pass without DRT-0255 at the bank pins; later passes not finished
+sampler-route-4,21002fa,dcn_sampler,route,-16.9,-53.9,0.9,0,6,6335,60.6,53128,"stitch, tree, repair and global route again from sampler-place-4; detailed route 64 passes, 6 M4 spacing violations at abutted bank pins; figures on extracted wire"
+sampler-eco-1,21002fa,dcn_sampler,eco,,,,,,,,,"ECO on the routed database stopped in setup repair with RSZ-0074 in six variants (one crash); the final stage took the routed database"
+top-cts-1,21002fa,dcn_top,cts_repair,-173.5,-6823.1,-128.5,,,6371,73.2,47582,"partition views from its tree stage (not the routed views); 700 ps insertion, top registers spread 555 to 984 ps; hold repair stopped (RSZ-0064)"

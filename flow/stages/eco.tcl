@@ -63,7 +63,9 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt -verbose
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+# The passes are capped: the violations that the full route left after 64
+# passes are not cleared by more of them.
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 12 -verbose 1
 
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {

@@ -41,16 +41,8 @@ foreach corner [sta::scenes] {
 
 report_clock_latency > $reports/clock_latency.rpt
 report_clock_skew > $reports/clock_skew.rpt
-set wire 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set wire [expr {$wire + [[$net getWire] getLength]}]
-  }
-}
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 write_stage_metrics [dict create \
   insertion_delay_slow_ps [format %.1f [mean_clock_arrival clk slow]] \
-  insertion_delay_fast_ps [format %.1f [mean_clock_arrival clk fast]] \
-  wire_length_um [format %.0f [expr {$wire / double($dbu)}]]]
+  insertion_delay_fast_ps [format %.1f [mean_clock_arrival clk fast]]]
 
 save_layout_image $reports/[file tail $base].png
