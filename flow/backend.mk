@@ -106,11 +106,11 @@ build/$(1)/final/$(1).gds: build/$(1)/final/$(1).odb $(BACKEND_KLAYOUT_TECH) $(3
 	  --lef-files $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(BACKEND_CELL_LEFS) $(2) \
 	  > build/$(1)/final/gds.log 2>&1
 	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final/$(1).def \
-	  -rd in_files="$(BACKEND_CELL_GDS) $(3)" -rd seal_file= -rd out_file=$$@.partial \
+	  -rd in_files="$(BACKEND_CELL_GDS) $(3)" -rd seal_file= -rd out_file=$$(basename $$@).partial.gds \
 	  -rd tech_file=build/$(1)/final/$(1).lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py >> build/$(1)/final/gds.log 2>&1 \
 	  || { tail -n 20 build/$(1)/final/gds.log; exit 1; }
-	@mv $$@.partial $$@
+	@mv $$(basename $$@).partial.gds $$@
 endef
 
 BACKEND_SAMPLER_MACRO_LEFS := $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef
