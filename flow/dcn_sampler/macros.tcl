@@ -14,6 +14,10 @@ set die [$block getDieArea]
 # banks in the east stack with their pins facing west. Each stack stands flush
 # with its edge of the die and runs south to north in bank order, from one band
 # of 15 rows above the core's south edge, raised to the pins' track grid.
+# Abutted banks left the lowest read data pin's access wire 24 nm from the
+# bank below, a spacing violation that 64 routing passes kept (run
+# sampler-route-4), so the banks of a stack stand 0.48 um apart, ten M4
+# pitches, with no cell in between.
 set banks [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
@@ -27,6 +31,8 @@ foreach inst [$block getInsts] {
 set bank_width [[[dict get $banks 0] getMaster] getWidth]
 set bank_height [[[dict get $banks 0] getMaster] getHeight]
 set stack_bottom [memory_y [expr {[$core yMin] + round(15 * 0.27 * $dbu)}]]
+set bank_gap [expr {round(0.48 * $dbu)}]
+set bank_step [expr {$bank_height + $bank_gap}]
 set orientations [dict create]
 dict for {index inst} $banks {
   if {$index % 2 == 0} {
@@ -37,12 +43,19 @@ dict for {index inst} $banks {
     set x [expr {[$die xMax] - $bank_width}]
   }
   $inst setOrient $orientation
-  $inst setLocation $x [expr {$stack_bottom + ($index / 2) * $bank_height}]
+  $inst setLocation $x [expr {$stack_bottom + ($index / 2) * $bank_step}]
   $inst setPlacementStatus FIRM
   dict set orientations [$inst getName] $orientation
 }
 
 check_macros $orientations
+
+foreach level {1 2 3} {
+  set gap_bottom [expr {$stack_bottom + $level * $bank_step - $bank_gap}]
+  foreach {x0 x1} [list [$die xMin] [expr {[$die xMin] + $bank_width}] [expr {[$die xMax] - $bank_width}] [$die xMax]] {
+    odb::dbBlockage_create $block $x0 $gap_bottom $x1 [expr {$gap_bottom + $bank_gap}]
+  }
+}
 dict for {index inst} $banks {
   set box [$inst getBBox]
   if {($index % 2 == 0 && [$box xMin] != [$die xMin]) || ($index % 2 == 1 && [$box xMax] != [$die xMax])} {
@@ -56,7 +69,7 @@ dict for {index inst} $banks {
 set strip [expr {round(6.0 * $dbu)}]
 set west_pins [expr {[$die xMin] + $bank_width + round(2.0 * $dbu)}]
 set east_pins [expr {[$die xMax] - $bank_width - round(2.0 * $dbu)}]
-set stack_top [expr {$stack_bottom + 4 * $bank_height}]
+set stack_top [expr {$stack_bottom + 4 * $bank_height + 3 * $bank_gap}]
 foreach {x0 x1} [list $west_pins [expr {$west_pins + $strip}] [expr {$east_pins - $strip}] $east_pins] {
   set blockage [odb::dbBlockage_create $block $x0 $stack_bottom $x1 $stack_top]
   $blockage setMaxDensity 50
