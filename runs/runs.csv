@@ -21,3 +21,6 @@ sampler-route-3,c257541,dcn_sampler,groute,-26.8,-946.3,5.1,0,,6334,60.6,53107,n
 sampler-route-4,21002fa,dcn_sampler,route,-16.9,-53.9,0.9,0,6,6335,60.6,53128,"stitch, tree, repair and global route again from sampler-place-4; detailed route 64 passes, 6 M4 spacing violations at abutted bank pins; figures on extracted wire"
 sampler-eco-1,21002fa,dcn_sampler,eco,,,,,,,,,"ECO on the routed database stopped in setup repair with RSZ-0074 in six variants (one crash); the final stage took the routed database"
 top-cts-1,21002fa,dcn_top,cts_repair,-173.5,-6823.1,-128.5,,,6371,73.2,47582,"partition views from its tree stage (not the routed views); 700 ps insertion, top registers spread 555 to 984 ps; hold repair stopped (RSZ-0064)"
+top-groute-1,21002fa,dcn_top,groute,,,,19,,,,,"global route 2 h 3 min, 19 overflowed edges in the channel between partitions 1 and 2 above the south band; repair stopped unfinished"
+signoff-sampler-1,fb73602,dcn_sampler,signoff,-16.9,-53.9,0.9,,6,6335,60.6,53128,"whole run, both modes, SS TT FF: 24 pass; slack, routing, clocks (slew 132.1 ps at TT, port skew 47.3 ps) and record fail; IR 0.21%, 57.9 mW"
+top-cts-2,278e63c,dcn_top,cts_repair,-140.4,-5814.8,-125.0,,,6360,73.2,47470,"routed partition views (262 ps at SS); 655 ps insertion, 260 ps skew; hold repair stopped (RSZ-0064)"
