@@ -211,13 +211,17 @@ def write_case(folder, pictures, seed):
         meta += [len(writes), *model.picture_beat_counts(picture.width, picture.height)]
     config = [(address << 32) | data for writes in config_lists for address, data in writes]
 
+    write_hex_files(folder, meta, config, features, guides, outputs)
+    return engine
+
+
+def write_hex_files(folder, meta, config, features, guides, outputs):
     folder.mkdir(parents=True, exist_ok=True)
     model.write_hex(folder / "meta.hex", meta, 8)
     model.write_hex(folder / "config.hex", config, 12)
     model.write_hex(folder / "feature.hex", features, 32)
     model.write_hex(folder / "guide.hex", guides, 32)
     model.write_hex(folder / "expected.hex", outputs, 32)
-    return engine
 
 
 def check_output_spread(name, engine):

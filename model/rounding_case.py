@@ -106,12 +106,7 @@ def main():
 
     meta = [1, len(writes), *model.picture_beat_counts(WIDTH, HEIGHT)]
     config = [(address << 32) | data for address, data in writes]
-    folder.mkdir(parents=True, exist_ok=True)
-    model.write_hex(folder / "meta.hex", meta, 8)
-    model.write_hex(folder / "config.hex", config, 12)
-    model.write_hex(folder / "feature.hex", features, 32)
-    model.write_hex(folder / "guide.hex", guides, 32)
-    model.write_hex(folder / "expected.hex", outputs, 32)
+    cases.write_hex_files(folder, meta, config, features, guides, outputs)
     print(f"rounding: {len(engine.trace)} positions, {len(blocks)} blocks of 16 channels at a rounding step")
 
 
