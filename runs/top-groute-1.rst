@@ -31,3 +31,13 @@ and not the top's density.
 The repair after the global route was stopped after 1 h 20 min, unfinished,
 to free the cores, so this run has no timing figure. Detailed routing would
 not have started, since the global route has overflow.
+
+Where it is: partition 1 ends at x = 241.694 um and partition 2 starts at
+253.584 um, so the channel between them is 11.9 um wide, and the partitions'
+south edges stand at y = 21.33 um. The gcell column with no capacity (x 241.11
+to 241.68 um) lies inside partition 1's east edge, just above the south band.
+The top's clock and scan pins stand at the die's south-edge midpoint
+(``clk`` at x = 241.44 um, the scan pins from 239.6 to 243.0 um), which is the
+corner of partition 1 and not the middle of the channel (247.6 um). Moving
+those pins east into the channel's middle, and leaving the channel's mouth
+free of cells, are the changes to try first.
