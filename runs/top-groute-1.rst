@@ -38,6 +38,7 @@ south edges stand at y = 21.33 um. The gcell column with no capacity (x 241.11
 to 241.68 um) lies inside partition 1's east edge, just above the south band.
 The top's clock and scan pins stand at the die's south-edge midpoint
 (``clk`` at x = 241.44 um, the scan pins from 239.6 to 243.0 um), which is the
-corner of partition 1 and not the middle of the channel (247.6 um). Moving
-those pins east into the channel's middle, and leaving the channel's mouth
-free of cells, are the changes to try first.
+corner of partition 1 and not the middle of the channel (247.6 um). The plan
+puts ``clk`` at the south edge's midpoint, so the changes to try first are a
+row of partitions moved about 6 um east, which puts the midpoint in the
+channel, and a channel mouth kept free of cells.
