@@ -40,8 +40,12 @@ set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # the partial adder, the requantizer and the output buffer: one macro width, a
 # wider lane and the channel to partition 3. The south band carries the taps,
 # window beats and weights to the partitions, the north band the partials.
+# The west column gives 1.2 um to the east one, so that the die's south-edge
+# midpoint, where clk stands, falls in the channel between partitions 1 and 2.
+# With partition 1's corner 0.25 um past it, the gcells above the clock and
+# scan pins had no capacity and the global route overflowed (run top-groute-1).
 set channel 12.0
-set west_column 56.0
-set east_column 44.0
+set west_column 54.8
+set east_column 45.2
 set south_band 20.0
 set north_band 14.0
