@@ -24,3 +24,5 @@ top-cts-1,21002fa,dcn_top,cts_repair,-173.5,-6823.1,-128.5,,,6371,73.2,47582,"pa
 top-groute-1,21002fa,dcn_top,groute,,,,19,,,,,"global route 2 h 3 min, 19 overflowed edges in the channel between partitions 1 and 2 above the south band; repair stopped unfinished"
 signoff-sampler-1,fb73602,dcn_sampler,signoff,-16.9,-53.9,0.9,,6,6335,60.6,53128,"whole run, both modes, SS TT FF: 24 pass; slack, routing, clocks (slew 132.1 ps at TT, port skew 47.3 ps) and record fail; IR 0.21%, 57.9 mW"
 top-cts-2,278e63c,dcn_top,cts_repair,-140.4,-5814.8,-125.0,,,6360,73.2,47470,"routed partition views (262 ps at SS); 655 ps insertion, 260 ps skew; hold repair stopped (RSZ-0064)"
+sampler-place-5,4114778,dcn_sampler,groute,-19.4,-442.6,7.3,0,,6337,60.6,53098,"banks 0.48 um apart in each stack; placed -17.8 ps, tree repair -9.6 ps; detailed route not finished"
+top-place-5,cc34523,dcn_top,cts_repair,-151.4,-3567.9,-11.8,,,6483,73.3,49160,"partitions 1.2 um west; placed -25.6 ps with 5 endpoints; after the tree lockup latches and out_ready hold setup; global route running"
