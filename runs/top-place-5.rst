@@ -22,5 +22,8 @@ Placement came out 8.7 ps better than top-place-4 with 5 failing endpoints.
 Hold repair after the tree met the slow corner this time and left one
 endpoint at -11.8 ps at FF. Setup after the tree is still held by the
 lockup latches ahead of the partitions' scan inputs (-151.4 ps) and by
-``out_ready`` into a clock gate's enable (-149.3 ps), as in top-cts-2. The
-global route was running when this record was written.
+``out_ready`` into a clock gate's enable (-149.3 ps), as in top-cts-2.
+
+The global route went into its extra passes against overflow again (pass 21
+of 50 after 15 minutes), so the move has not cleared every overflowed edge.
+Where they stand was not known when this record was written.
