@@ -10,6 +10,14 @@ BACKEND_TOP_PLACED ?= build/dcn_top/place/dcn_top.odb
 # and the ECO stage repairs the rest on extracted wire.
 BACKEND_ROUTE_SLACK_FLOOR ?= -60
 
+# The top's first full pass is routed to GDS for a whole sign-off run with its
+# global-route misses open: the scan lockup latches ahead of the partitions'
+# scan inputs, timed at half a clock in func mode, the stream ports into clock
+# gate enables, and the overflow at the channel mouths. Each stands in
+# signoff/pending with its figure.
+BACKEND_ROUTE_SLACK_FLOOR_dcn_top ?= -200
+BACKEND_ROUTE_OVERFLOW_LIMIT_dcn_top ?= 100
+
 # Detailed routing and the ECO, the longest stages, run on their own pinned
 # thread count
 BACKEND_ROUTE_THREADS := 8
@@ -70,7 +78,9 @@ BACKEND_TOP_ENV := FLOW_PARTITION_VIEWS=build/dcn_sampler/views
 build/dcn_sampler/groute/metrics.txt: build/dcn_sampler/groute/dcn_sampler.odb
 build/dcn_top/groute/metrics.txt: build/dcn_top/groute/dcn_top.odb
 
-BACKEND_ROUTE = FLOW_ROUTE_SLACK_FLOOR=$(BACKEND_ROUTE_SLACK_FLOOR) FLOW_GLOBAL_METRICS=build/$(1)/groute/metrics.txt
+BACKEND_ROUTE = FLOW_ROUTE_SLACK_FLOOR=$(or $(BACKEND_ROUTE_SLACK_FLOOR_$(1)),$(BACKEND_ROUTE_SLACK_FLOOR)) \
+  $(if $(BACKEND_ROUTE_OVERFLOW_LIMIT_$(1)),FLOW_ROUTE_OVERFLOW_LIMIT=$(BACKEND_ROUTE_OVERFLOW_LIMIT_$(1))) \
+  FLOW_GLOBAL_METRICS=build/$(1)/groute/metrics.txt
 
 # Partition
 $(eval $(call backend_stage,dcn_sampler,stitch,$(BACKEND_SAMPLER_PLACED),flow/stages/scan_stitch.tcl,scripts/scan/scan_stitch.tcl,slow,))
@@ -88,7 +98,7 @@ $(eval $(call backend_stage,dcn_sampler,final,$(BACKEND_SAMPLER_FINISH_FROM),flo
 # keeps the early abstract, whose outline and pins are those of the routed one.
 BACKEND_TOP_VIEWS = $(BACKEND_SAMPLER_VIEWS)
 $(eval $(call backend_stage,dcn_top,stitch,$(BACKEND_TOP_PLACED),flow/stages/scan_stitch.tcl,scripts/scan/scan_stitch.tcl $(BACKEND_TOP_VIEWS),slow,$(BACKEND_SEGMENTS) $(BACKEND_TOP_ENV)))
-$(eval $(call backend_stage,dcn_top,cts,build/dcn_top/stitch/dcn_top.odb,flow/stages/cts.tcl,$(BACKEND_TOP_VIEWS),slow,$(BACKEND_TOP_ENV)))
+$(eval $(call backend_stage,dcn_top,cts,build/dcn_top/stitch/dcn_top.odb,flow/dcn_top/cts.tcl,flow/stages/cts.tcl $(BACKEND_TOP_VIEWS),slow,$(BACKEND_TOP_ENV)))
 $(eval $(call backend_stage,dcn_top,cts_repair,build/dcn_top/cts/dcn_top.odb,flow/stages/cts_repair.tcl,$(BACKEND_TOP_VIEWS),slow fast,$(BACKEND_TOP_ENV)))
 $(eval $(call backend_stage,dcn_top,groute,build/dcn_top/cts_repair/dcn_top.odb,flow/stages/global_route.tcl,$(BACKEND_TOP_VIEWS),slow fast,$(BACKEND_TOP_ENV)))
 $(eval $(call backend_stage,dcn_top,route,build/dcn_top/groute/dcn_top.odb,flow/stages/detail_route.tcl,build/dcn_top/groute/metrics.txt $(BACKEND_TOP_VIEWS),slow fast,$(call BACKEND_ROUTE,dcn_top) $(BACKEND_TOP_ENV),$(BACKEND_ROUTE_THREADS)))

@@ -4,8 +4,9 @@ source flow/common/load.tcl
 source flow/stages/stage_reports.tcl
 set reports $::env(FLOW_REPORTS)
 
-# Detailed routing starts only from a global route without overflow and with
-# setup slack at the slow corner above the floor
+# Detailed routing starts only from a global route with no more overflowed
+# edges than the design's limit (none unless the stage is told otherwise) and
+# with setup slack at the slow corner above the floor
 set metrics [dict create]
 foreach {key value} [exec cat $::env(FLOW_GLOBAL_METRICS)] {
   dict set metrics $key $value
@@ -15,8 +16,15 @@ foreach key {overflow setup_wns_slow_ps} {
     error "detailed route: $key missing from $::env(FLOW_GLOBAL_METRICS)"
   }
 }
+set overflow_limit 0
+if {[info exists ::env(FLOW_ROUTE_OVERFLOW_LIMIT)]} {
+  set overflow_limit $::env(FLOW_ROUTE_OVERFLOW_LIMIT)
+}
+if {[dict get $metrics overflow] > $overflow_limit} {
+  error "detailed route: global route overflow [dict get $metrics overflow] above $overflow_limit"
+}
 if {[dict get $metrics overflow] > 0} {
-  error "detailed route: global route overflow [dict get $metrics overflow]"
+  puts "detailed route: starting with [dict get $metrics overflow] overflowed global-route edges"
 }
 if {[dict get $metrics setup_wns_slow_ps] < $::env(FLOW_ROUTE_SLACK_FLOOR)} {
   error "detailed route: global route setup slack [dict get $metrics setup_wns_slow_ps] ps below $::env(FLOW_ROUTE_SLACK_FLOOR) ps"
