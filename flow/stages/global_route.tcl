@@ -7,6 +7,20 @@ set reports $::env(FLOW_REPORTS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 pin_access
+# A design may take the tree's non-default rules (double spacing) off
+# its clock nets: the router otherwise drops them one net at a time once its
+# passes against overflow are spent, each time with another round of passes
+# (run top-groute-3).
+if {[info exists ::env(FLOW_GROUTE_CLOCK_NDR)] && $::env(FLOW_GROUTE_CLOCK_NDR) eq "off"} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "global route: non-default rules taken off $cleared clock nets"
+}
 tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]
 estimate_parasitics -global_routing
 
