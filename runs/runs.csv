@@ -26,3 +26,8 @@ signoff-sampler-1,fb73602,dcn_sampler,signoff,-16.9,-53.9,0.9,,6,6335,60.6,53128
 top-cts-2,278e63c,dcn_top,cts_repair,-140.4,-5814.8,-125.0,,,6360,73.2,47470,"routed partition views (262 ps at SS); 655 ps insertion, 260 ps skew; hold repair stopped (RSZ-0064)"
 sampler-place-5,4114778,dcn_sampler,groute,-19.4,-442.6,7.3,0,,6337,60.6,53098,"banks 0.48 um apart in each stack; placed -17.8 ps, tree repair -9.6 ps; detailed route not finished"
 top-place-5,cc34523,dcn_top,cts_repair,-151.4,-3567.9,-11.8,,,6483,73.3,49160,"partitions 1.2 um west; placed -25.6 ps with 5 endpoints; after the tree lockup latches and out_ready hold setup; global route running"
+top-cts-3,7e63cce,dcn_top,cts_repair,-123.2,-3200.6,-104.1,,,6357,73.2,47413,"buffer chains ahead of the partition clock pins (7 buffers); hold repair stopped by RSZ-0064 after 432 buffers; lockups and out_ready still worst"
+top-groute-3,d1a7881,dcn_top,groute,,,,20256,,,,,"10 passes only (cap since removed), clock non-default rules off; overflow on M2 and M4 in the north band and over partitions 2 and 3; stopped before repair"
+sampler-route-5,4114778,dcn_sampler,route,-5.6,-10.3,5.0,0,0,6337,60.6,53098,"banks 0.48 um apart: 0 router violations in 60 min; 2 endpoints at SS"
+sampler-eco-2,bc79052,dcn_sampler,eco,,,,,,,,,"two-round ECO: 23 far clock pins, 5 moved, 11 clock buffers; round-one detailed route stopped with DRT-1231 on a neighbour pin"
+sampler-eco-3,bc79052,dcn_sampler,eco,,,,,,,,,"neighbour nets rerouted too (354 nets); round-one detailed route stopped again with DRT-1231 on the same pin; final made from the routed database"
