@@ -31,3 +31,5 @@ top-groute-3,d1a7881,dcn_top,groute,,,,20256,,,,,"10 passes only (cap since remo
 sampler-route-5,4114778,dcn_sampler,route,-5.6,-10.3,5.0,0,0,6337,60.6,53098,"banks 0.48 um apart: 0 router violations in 60 min; 2 endpoints at SS"
 sampler-eco-2,bc79052,dcn_sampler,eco,,,,,,,,,"two-round ECO: 23 far clock pins, 5 moved, 11 clock buffers; round-one detailed route stopped with DRT-1231 on a neighbour pin"
 sampler-eco-3,bc79052,dcn_sampler,eco,,,,,,,,,"neighbour nets rerouted too (354 nets); round-one detailed route stopped again with DRT-1231 on the same pin; final made from the routed database"
+signoff-sampler-2,bc79052,dcn_sampler,signoff,-5.6,-10.3,5.0,,0,6337,60.6,53098,"whole run, both modes, SS TT FF: 23 pass; three stale open rows fail, electrical new (data slew 13 to 25 pins); pending updated"
+signoff-sampler-3,bc79052,dcn_sampler,signoff,-5.6,-10.3,5.0,,0,6337,60.6,53098,"SIGNOFF OPEN: 24 pass; slack (-5.6 ps), clocks (slew 144.7 ps at TT, 22 pins) and electrical (data slew) open; IR 0.30%, 58.0 mW"
