@@ -1,5 +1,5 @@
-# Top clock tree: the common tree stage, then the macros' clock pins brought
-# level with the top's registers
+# Top clock tree: the common tree stage, then the clock gates' branches and
+# the macros' clock pins brought level with the top's registers
 #
 # The tree builder balances the macros' clock pins against the registers, but
 # coarsely: at SS, with the top's registers at a mean of 637 ps, the four
@@ -11,31 +11,74 @@
 # within half a buffer of the registers' mean arrival.
 source flow/stages/cts.tcl
 
-# Clock insertion inside each macro at SS, ps: the partition's from its views,
-# none in the SRAMs' models
-set partition_insertion_ps 262.0
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Gated branches. The builder balances each clock gate's clock pin as a sink
+# and then builds the gated tree below it, so a gated branch arrives as late
+# as its own tree is deep: after repair the top's registers spread from 547 to
+# 791 ps at SS (run top-cts-3). Each gate whose registers come more than 15 ps
+# late against the ungated registers' mean moves to the clock net whose
+# buffer output arrives that much earlier than the gate's clock pin (nearer
+# nets first at equal time); one that comes early gets buffers ahead of its
+# clock pin as the macros below do. On the placement of top-place-5 this
+# brought every gated branch within -14 to +25 ps of that mean, and after
+# repair setup was -107.2 ps and hold +9.3 ps at SS and -24.9 ps at FF,
+# against -123.2, -104.1 and -98.6 ps without it (run top-cts-4).
 set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
 
-# The clock pin of each macro, and its target arrival
-set target [mean_clock_arrival clk]
-set pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
-      set own [expr {[string match dcn_sampler [[$inst getMaster] getName]] ? $partition_insertion_ps : 0.0}]
-      lappend pins [list $iterm [expr {$target - $own}]]
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc pin_arrival {iterm} {
+  return [get_property [pin_of $iterm] arrival_max_rise]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc is_clock_buffer {inst} {
+  return [string match {BUF*} [[$inst getMaster] getName]]
+}
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match {ICG*} [$master getName]]}]
+}
+# Flip-flop and latch clock pins below a net, through buffers
+proc flops_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} { lappend found {*}[flops_below $below] }
+    } elseif {[is_flop $inst]} {
+      lappend found $iterm
     }
   }
+  return $found
 }
-
-proc pin_arrival {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  return [get_property [get_pins $name] arrival_max_rise]
+# The port that a clock net comes from through buffers alone, or nothing
+proc root_port {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] { return [$bterm getName] }
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_clock_buffer $inst]} { return "" }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
 }
-
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms { set sum [expr {$sum + [pin_arrival $iterm]}] }
+  return [expr {$sum / max(1, [llength $iterms])}]
+}
 # One buffer ahead of the pin, placed at the pin
 proc delay_pin {iterm name} {
   global block buffer_master
@@ -50,6 +93,104 @@ proc delay_pin {iterm name} {
   lassign [$iterm getAvgXY] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+}
+
+estimate_parasitics -placement
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match {ICG*} [[$inst getMaster] getName]]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} continue
+  set flops [flops_below $gclk]
+  if {[llength $flops] == 0} continue
+  lappend gates [list $inst $flops]
+  lappend gated {*}$flops
+}
+set ungated {}
+set gated_names [dict create]
+foreach iterm $gated { dict set gated_names [[$iterm getInst] getName] 1 }
+foreach inst [$block getInsts] {
+  if {![is_flop $inst] || [dict exists $gated_names [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getSigType] eq "CLOCK"} {
+    lappend ungated $clock
+  }
+}
+set ungated_mean [mean_arrival $ungated]
+
+# Clock nets of the core clock that a buffer drives, with the buffer's
+# output arrival and place
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} continue
+  if {[root_port $net] ne "clk"} continue
+  lassign [$driver getAvgXY] found x y
+  lappend taps [list $net [pin_arrival $driver] $x $y]
+}
+
+set index 0
+foreach entry $gates {
+  lassign $entry inst flops
+  set clock_pin [$inst findITerm CLK]
+  set shift [expr {[mean_arrival $flops] - $ungated_mean}]
+  if {abs($shift) <= 15.0} continue
+  set now [pin_arrival $clock_pin]
+  set wanted [expr {$now - $shift}]
+  if {$shift > 0} {
+    lassign [$clock_pin getAvgXY] found gx gy
+    set best ""
+    set best_cost 1e9
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      if {$net eq [$clock_pin getNet]} continue
+      set distance [expr {(abs($x - $gx) + abs($y - $gy)) / double($dbu)}]
+      set cost [expr {abs($arrival - $wanted) + 0.2 * $distance}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best ne ""} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      puts [format "clock tree: gate %s %.1f ps late, clock pin moved from %.1f ps to the net %s" \
+        [$inst getName] $shift $now [$best getName]]
+    }
+  } else {
+    set count [expr {min(10, int(floor(-$shift / 28.0 + 0.5)))}]
+    for {set n 0} {$n < $count} {incr n} {
+      delay_pin $clock_pin gate_clk_delay_${index}_$n
+    }
+    puts [format "clock tree: gate %s %.1f ps early, %d buffers ahead of its clock pin" [$inst getName] [expr {-$shift}] $count]
+  }
+  incr index
+}
+estimate_parasitics -placement
+set spread {}
+foreach entry $gates {
+  lassign $entry inst flops
+  lappend spread [format %.0f [expr {[mean_arrival $flops] - $ungated_mean}]]
+}
+puts "clock tree: gated branches against the ungated mean of [format %.1f $ungated_mean] ps now: $spread"
+
+# Clock insertion inside each macro at SS, ps: the partition's from its views,
+# none in the SRAMs' models
+set partition_insertion_ps 262.0
+# The clock pin of each macro, and its target arrival
+set target [mean_clock_arrival clk]
+set pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+      set own [expr {[string match dcn_sampler [[$inst getMaster] getName]] ? $partition_insertion_ps : 0.0}]
+      lappend pins [list $iterm [expr {$target - $own}]]
+    }
+  }
 }
 
 # Two rounds: the first measures one buffer's delay at each pin, the second
