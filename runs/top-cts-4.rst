@@ -29,3 +29,7 @@ Hold repair ran through this time (5,560 buffers; top-cts-3 stopped with
 RSZ-0064 after 432). The worst setup endpoint after repair is the clone of
 the output buffer's tail clock gate, whose enable comes from ``out_ready``
 (-96.6 ps before hold repair). The stage was adopted for the next top run.
+
+``make top-cts`` at commit 252942e (the same placement and views) then
+rebuilt both stages in build/ and gave the same figures to the tenth of a
+ps (setup -107.2 ps, hold +9.3 ps at SS and -24.9 ps at FF, 49,756 cells).
