@@ -11,6 +11,37 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$design/design.tcl
 source flow/common/checks.tcl
 
+# Takes the obstruction of the named layers out of an abstract, for layers
+# that hold only power straps, which the abstract gives as pins
+proc open_abstract_layers {lef layers} {
+  set in [open $lef]
+  set lines [split [read $in] "\n"]
+  close $in
+  set kept {}
+  set in_obs 0
+  set skipping 0
+  set removed 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skipping 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set skipping [expr {$layer in $layers}]
+      if {$skipping} { incr removed }
+    }
+    if {!$skipping} { lappend kept $line }
+  }
+  if {$removed != [llength $layers]} {
+    error "views: $removed of the obstructions of $layers found in $lef"
+  }
+  set out [open $lef w]
+  puts -nonewline $out [join $kept "\n"]
+  close $out
+  puts "views: obstruction of $layers taken out of $lef"
+}
+
 # Cells of this corner, and the memories' single typical view
 source $platform/liberty_suppressions.tcl
 foreach vt {LVT RVT SLVT} {
@@ -50,4 +81,7 @@ if {$::clock_tree_built} {
 }
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $reports/$design.lef
+  if {[info exists abstract_open_layers]} {
+    open_abstract_layers $reports/$design.lef $abstract_open_layers
+  }
 }
