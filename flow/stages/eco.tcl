@@ -115,7 +115,32 @@ proc reroute {before nets round} {
   global_route -end_incremental -congestion_report_file $reports/congestion_$round.rpt -verbose
   # The passes are capped: the violations that the full route left after 64
   # passes are not cleared by more of them.
-  detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 12 -verbose 1
+  # The router can still stop with DRT-1231 on a pin far from any change (run
+  # sampler-eco-3: 25 um from the nearest new cell). That pin's net then
+  # loses its wire too and the route runs again, at most three more times.
+  # The pin is read from this stage's log, where make writes the session.
+  set stopped {}
+  while {[catch {detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 12 -verbose 1} message]} {
+    if {![string match *DRT-1231* $message] || [llength $stopped] >= 3} {
+      error "eco: detailed route of round $round: $message"
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $reports/eco.log]]
+    set pin [lindex $pins end]
+    if {$pin eq "" || $pin in $stopped} {
+      error "eco: detailed route of round $round stopped with DRT-1231 again on [expr {$pin eq {} ? {an unknown pin} : $pin}]"
+    }
+    lappend stopped $pin
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: round $round, DRT-1231 on $pin: the wire of [$net getName] taken off, route again"
+  }
   set violations 0
   if {[file exists $reports/route_drc_$round.rpt]} {
     set violations [regexp -all -line {^violation type} [exec cat $reports/route_drc_$round.rpt]]
