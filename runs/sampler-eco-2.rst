@@ -23,3 +23,5 @@ A trial of the round-two repair alone on the final database of
 sampler-route-4 (outside the flow) gave setup -1.7 ps from -16.9 ps by
 sizing, threshold voltage and pin swaps only (10 cells resized, 27 pin
 swaps), with no RSZ-0074.
+
+No picture: the run wrote no database.

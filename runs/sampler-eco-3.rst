@@ -22,3 +22,5 @@ made from the routed database of sampler-route-5 instead
 was written for are not mended, and the two setup endpoints of -5.6 ps are
 not repaired. Next to try: placement padding around the new clock buffers,
 or a place for each chosen from free sites away from register pins.
+
+No picture: the run wrote no database.

@@ -21,3 +21,5 @@ rerouting 726 nets when this record was written. Since round one already
 leaves 323 violations, against 0 in the routed database, this run will not
 give the database to sign. The partition's layers changed in commit f2bb147,
 so the next ECO runs on another routing.
+
+No picture: the run had written no database when this was recorded.

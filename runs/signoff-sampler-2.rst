@@ -15,3 +15,5 @@ data pins over the 320 ps transition limit. Clock slew at TT had grown to
 
 signoff/pending was brought up to date (rows removed, electrical rows added)
 and the run made again as signoff-sampler-3.
+
+The picture is that of the routed database of sampler-route-5, which this run judged.

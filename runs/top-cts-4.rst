@@ -33,3 +33,5 @@ the output buffer's tail clock gate, whose enable comes from ``out_ready``
 ``make top-cts`` at commit 252942e (the same placement and views) then
 rebuilt both stages in build/ and gave the same figures to the tenth of a
 ps (setup -107.2 ps, hold +9.3 ps at SS and -24.9 ps at FF, 49,756 cells).
+
+The picture is the placed top after tree repair, from the make rebuild.

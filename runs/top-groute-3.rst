@@ -30,3 +30,5 @@ band under partitions 2 and 3. Run top-groute-1, on the earlier floorplan,
 had come down to 19 overflowed edges only after its 50 passes (2 h), so ten
 passes say nothing about the floorplan; the stage was stopped before its
 repair and the cap taken out. The run has no timing figure.
+
+No picture: the run wrote no database.

@@ -40,3 +40,5 @@ for 548 um of its 231 mm of wire (run signoff-sampler-3). A partition routed
 on M2 to M5 with M6 left to its power straps would give the top an east-west
 layer over all four partitions; that and the tree are the next changes to
 try at the top.
+
+No picture: the run wrote no database.

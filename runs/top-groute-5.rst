@@ -29,3 +29,5 @@ detours are gone), and setup on the global route's wire is -527.2 ps at SS
 (partial adder into requantizer, both in the east column), against
 -4,422 ps. So the partition kept to M2-M5 is the change to make first; the
 partition is then to be routed again, and its abstract written anew.
+
+No picture: the run wrote no database.
