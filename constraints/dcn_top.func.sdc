@@ -17,6 +17,16 @@ set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 set_case_analysis 0 [get_ports scan_enable]
 # The reset synchronizers are in circuit only while scan_mode is low
 set_case_analysis 0 [get_ports scan_mode]
+# The scan lockup latches are added by stitching; before it the list is empty and nothing is set
+set scan_lockup_outputs [get_pins -quiet scan_lockup*/Q]
+if {[llength $scan_lockup_outputs]} {
+  # Setup through the lockup latches within clk captures nothing in this mode: they feed only
+  # SI pins of scan flops and the partitions' scan inputs, which reach only SI pins, and every
+  # scan flop's SE comes from scan_enable, held low above (structural proof: the project's own
+  # check scan_only_paths, run from make signoff). Their hold paths, and the chains' crossings
+  # between clk and cfg_clk, stay timed.
+  set_false_path -setup -from [get_clocks clk] -through $scan_lockup_outputs -to [get_clocks clk]
+}
 
 # Derates
 set_timing_derate -early -cell_delay 0.95

@@ -835,16 +835,27 @@ that the first full pass to GDS is built from. After the freeze, an RTL change
 needs a reason from a sign-off or flow report, a design review finding or a
 failing test, and its commit message gives that reason.
 
+Changes after the freeze:
+
+* Output buffer: the tail's clock gate is enabled by a stored beat while the
+  head is full, a superset of the tail's load condition, so that
+  ``out_ready`` no longer reaches that gate's enable. The extra loads happen
+  only when the beat goes to the head and the tail stays empty, so the copy
+  is never read. Reason: ``out_ready`` into that enable was the worst setup
+  path of the top after the clock tree, -107.2 ps at SS (run top-cts-4).
+
 Routing layers
 --------------
 
 ==========  ======================  ==============
 level       signals                 power
 ==========  ======================  ==============
-partition   M1 to M6                pins on M6
+partition   M1 to M5                straps on M6, as pins
 top         M1 to M7                M8 and M9 mesh
 ==========  ======================  ==============
 
-The top routes over a partition only on M7, north to south. West-east
-wiring uses the bands, and north-south wiring between the bands (for example
-from the AXI4-Lite slave to the south band) may cross the partitions on M7.
+The partition's abstract blocks M1 to M5 and leaves M6 open between its
+power straps. The top routes over a partition west to east on M6 and north to
+south on M7, and also uses the bands north and south of the partitions.
+With M6 blocked as well, the top's global route overflowed at the mouths of
+the channels between partitions (run top-groute-4).

@@ -103,7 +103,9 @@ $(eval $(call backend_stage,dcn_top,cts_repair,build/dcn_top/cts/dcn_top.odb,flo
 $(eval $(call backend_stage,dcn_top,groute,build/dcn_top/cts_repair/dcn_top.odb,flow/stages/global_route.tcl,$(BACKEND_TOP_VIEWS),slow fast,$(BACKEND_TOP_ENV) FLOW_GROUTE_CLOCK_NDR=off))
 $(eval $(call backend_stage,dcn_top,route,build/dcn_top/groute/dcn_top.odb,flow/stages/detail_route.tcl,build/dcn_top/groute/metrics.txt $(BACKEND_TOP_VIEWS),slow fast,$(call BACKEND_ROUTE,dcn_top) $(BACKEND_TOP_ENV),$(BACKEND_ROUTE_THREADS)))
 $(eval $(call backend_stage,dcn_top,eco,build/dcn_top/route/dcn_top.odb,flow/stages/eco.tcl,$(BACKEND_TOP_VIEWS),slow fast,$(BACKEND_TOP_ENV),$(BACKEND_ROUTE_THREADS)))
-$(eval $(call backend_stage,dcn_top,final,build/dcn_top/eco/dcn_top.odb,flow/stages/finish.tcl,$(BACKEND_TOP_VIEWS),slow fast,$(BACKEND_TOP_ENV)))
+# As for the partition, BACKEND_TOP_FINISH_FROM may name the routed database
+BACKEND_TOP_FINISH_FROM ?= build/dcn_top/eco/dcn_top.odb
+$(eval $(call backend_stage,dcn_top,final,$(BACKEND_TOP_FINISH_FROM),flow/stages/finish.tcl,$(BACKEND_TOP_VIEWS),slow fast,$(BACKEND_TOP_ENV)))
 
 # GDS, streamed by KLayout from the final DEF with the platform's layer map,
 # every cell kept as an instance of the kit's layout. The SRAMs ship no layout.

@@ -107,9 +107,13 @@ module dcn_output_buffer (
     out_data <= tail_valid ? tail_data : beat;
   end
 
+  // The tail's clock runs on every stored beat while the head is full, which
+  // is tail_load and the case where the beat goes to the head instead; the
+  // copy left in the tail then has tail_valid low and is never read. So
+  // out_ready, an input port, reaches no gate enable but the head's.
   dcn_clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (tail_load),
+    .enable      (beat_stored & head_valid),
     .test_enable (scan_enable),
     .gated_clk   (tail_clk)
   );

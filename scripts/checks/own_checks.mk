@@ -8,7 +8,7 @@ OWN_SAMPLER := $(OWN_SIGNOFF)/dcn_sampler
 OWN_OPENROAD := timeout 7200 openroad -exit -no_init -threads 4
 
 OWN_CHECK_TARGETS := check-four-state check-latency check-scan-shift check-flat-timing check-ir-sum \
-                     check-clock-slew check-accumulate-loop
+                     check-clock-slew check-accumulate-loop check-scan-only-paths
 
 .PHONY: own-checks $(OWN_CHECK_TARGETS)
 
@@ -75,4 +75,33 @@ check-accumulate-loop:
 	grep '^accumulate_loop:' $$log || { echo "accumulate_loop: no timing report, see $$log: FAIL"; status=1; }; \
 	python3 scripts/checks/accumulate_loop.py $(OWN_SAMPLER)/layout/final.v \
 	  --report $(OWN_CHECKS)/accumulate_loop/setup_SS.rpt || status=1; \
+	exit $$status
+
+# Proof for the func-mode false path from the top's lockup latches: their
+# outputs and the partition's scan inputs reach only SI pins, and every scan
+# enable comes from scan_enable. A copy of the partition with one scan input
+# moved onto a D pin must fail it, and does so on every run.
+check-scan-only-paths:
+	@mkdir -p $(OWN_CHECKS)/scan_only_paths
+	@dir=$(OWN_CHECKS)/scan_only_paths; status=0; \
+	SCAN_ONLY_DB=$(OWN_SAMPLER)/layout/final.odb $(OWN_OPENROAD) scripts/checks/scan_only_paths.tcl > $$dir/partition.log 2>&1 \
+	  || status=1; \
+	grep '^scan_only_paths:' $$dir/partition.log || { echo "scan_only_paths: partition: no result: FAIL"; status=1; }; \
+	SCAN_ONLY_DB=$(OWN_TOP)/layout/final.odb SCAN_ONLY_PARTITION=dcn_sampler $(OWN_OPENROAD) scripts/checks/scan_only_paths.tcl \
+	  > $$dir/top.log 2>&1 || status=1; \
+	grep '^scan_only_paths:' $$dir/top.log || { echo "scan_only_paths: top: no result: FAIL"; status=1; }; \
+	rm -f $$dir/mutant.odb; \
+	MUTANT_IN=$(OWN_SAMPLER)/layout/final.odb MUTANT_OUT=$$dir/mutant.odb $(OWN_OPENROAD) \
+	  scripts/checks/scan_only_paths_mutant.tcl > $$dir/mutant.log 2>&1 || status=1; \
+	if [ -f $$dir/mutant.odb ]; then \
+	  if SCAN_ONLY_DB=$$dir/mutant.odb $(OWN_OPENROAD) scripts/checks/scan_only_paths.tcl > $$dir/mutant_check.log 2>&1; then \
+	    echo "scan_only_paths: the bad copy passed: FAIL"; status=1; \
+	  elif grep -q 'misses: FAIL' $$dir/mutant_check.log; then \
+	    echo "scan_only_paths: the bad copy fails, as it must"; \
+	  else \
+	    echo "scan_only_paths: the bad copy gave no result: FAIL"; status=1; \
+	  fi; \
+	else \
+	  echo "scan_only_paths: no bad copy written: FAIL"; status=1; \
+	fi; \
 	exit $$status
