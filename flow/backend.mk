@@ -27,7 +27,8 @@ BACKEND_COMMON := flow/stages/stage_reports.tcl
 # Partition views for the top, one timing model a corner
 BACKEND_VIEW_CORNERS := SS TT FF
 BACKEND_SAMPLER_VIEWS := build/dcn_sampler/views/dcn_sampler.lef \
-                         $(foreach corner,$(BACKEND_VIEW_CORNERS),build/dcn_sampler/views/dcn_sampler_$(corner).lib)
+                         $(foreach corner,$(BACKEND_VIEW_CORNERS),build/dcn_sampler/views/dcn_sampler_$(corner).lib) \
+                         build/dcn_sampler/views/dcn_sampler_SS.insertion
 BACKEND_KLAYOUT_TECH := $(FLOW_PLATFORM)/KLayout/asap7.lyt
 BACKEND_CELL_LEFS := $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                      $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -38,3 +38,4 @@ top-cts-4,5fe2d5e,dcn_top,cts_repair,-107.2,-1752.6,-24.9,,,6529,73.4,49756,"tri
 top-groute-5,252942e,dcn_top,groute,-527.2,-56697.5,,0,,,,,"trial by hand: partition abstract without its M6 obstruction; 0 overflow after 28 passes, demand 1.26 M against 1.67 M; no repair"
 sampler-eco-4,a969b9e,dcn_sampler,eco,,,,,323,,,,"DRT-1231 retry passes; round one leaves 323 router violations (spacing to VDD/VSS on M1/M2); round two running when recorded"
 sampler-place-6,f2bb147,dcn_sampler,cts_repair,-0.8,-0.8,8.4,,,6304,60.4,52917,"signals and clock on M2-M5; tree repair -0.8 ps; global route running when recorded"
+top-place-6,d468a3b,dcn_top,place,-0.6,-0.6,-11.8,,,5645,72.5,39796,"tail gate without out_ready, lockup false path, M6-open abstract of sampler-place-6; one endpoint (guide_valid)"

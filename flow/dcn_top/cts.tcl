@@ -5,7 +5,7 @@
 # coarsely: at SS, with the top's registers at a mean of 637 ps, the four
 # partitions' pins came 17 to 100 ps earlier than that mean less the
 # partition's own insertion of 262 ps (the routed partition's views of
-# sampler-route-4), while the SRAMs came within 15 ps (run top-cts-3). Here a
+# sampler-route-4; now read from the views), while the SRAMs came within 15 ps (run top-cts-3). Here a
 # chain of clock buffers goes in ahead of each macro clock pin that is more
 # than 15 ps early, until the pin, plus the macro's own insertion, comes
 # within half a buffer of the registers' mean arrival.
@@ -176,9 +176,20 @@ foreach entry $gates {
 }
 puts "clock tree: gated branches against the ungated mean of [format %.1f $ungated_mean] ps now: $spread"
 
-# Clock insertion inside each macro at SS, ps: the partition's from its views,
-# none in the SRAMs' models
-set partition_insertion_ps 262.0
+# Clock insertion inside each macro at SS, ps: the partition's from its views
+# (the mean register arrival that the views stage writes), none in the SRAMs'
+# models
+set insertion_file $::env(FLOW_PARTITION_VIEWS)/dcn_sampler_SS.insertion
+if {![file isfile $insertion_file]} {
+  error "clock tree: no partition insertion delay in $insertion_file"
+}
+set handle [open $insertion_file]
+set partition_insertion_ps [string trim [read $handle]]
+close $handle
+if {![string is double -strict $partition_insertion_ps] || $partition_insertion_ps <= 0} {
+  error "clock tree: partition insertion delay '$partition_insertion_ps' in $insertion_file"
+}
+puts "clock tree: partition insertion delay $partition_insertion_ps ps at SS"
 # The clock pin of each macro, and its target arrival
 set target [mean_clock_arrival clk]
 set pins {}
@@ -193,36 +204,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Two rounds: the first measures one buffer's delay at each pin, the second
-# adds the rest. A chain is at most 20 buffers.
+# Rounds of one buffer: each round puts one more buffer ahead of every pin
+# that is still more than half a buffer (10 ps) short of its target, and
+# measures again. A single measured step does not serve: with the first
+# buffer at the pin, the pin of u_sampler_2 moved under 5 ps, and the chain
+# sized from that step overshot its target by 204 ps (a trial of this stage
+# on the placement of this commit's top). A chain is at most 20 buffers.
 estimate_parasitics -placement
 set chains [dict create]
 set index 0
 foreach entry $pins {
   lassign $entry iterm pin_target
-  set before [pin_arrival $iterm]
-  if {$before + 15.0 < $pin_target} {
-    delay_pin $iterm macro_clk_delay_$index
-    dict set chains $index [list $iterm $pin_target $before 1]
-  }
+  dict set chains $index [list $iterm $pin_target [pin_arrival $iterm] 0]
   incr index
 }
-estimate_parasitics -placement
+for {set round 0} {$round < 20} {incr round} {
+  set added 0
+  dict for {index chain} $chains {
+    lassign $chain iterm pin_target before count
+    if {[pin_arrival $iterm] + 10.0 < $pin_target} {
+      delay_pin $iterm macro_clk_delay_${index}_$count
+      dict set chains $index [list $iterm $pin_target $before [expr {$count + 1}]]
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
 dict for {index chain} $chains {
   lassign $chain iterm pin_target before count
-  set after [pin_arrival $iterm]
-  set step [expr {max($after - $before, 5.0)}]
-  set more [expr {min(19, int(floor(($pin_target - $after) / $step + 0.5)))}]
-  for {set n 0} {$n < $more} {incr n} {
-    delay_pin $iterm macro_clk_delay_${index}_$n
-  }
-}
-estimate_parasitics -placement
-set added 0
-dict for {index chain} $chains {
-  lassign $chain iterm pin_target before
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  puts [format "clock tree: %s from %.1f to %.1f ps, target %.1f ps" $name $before [pin_arrival $iterm] $pin_target]
+  puts [format "clock tree: %s from %.1f to %.1f ps with %d buffers, target %.1f ps" \
+    $name $before [pin_arrival $iterm] $count $pin_target]
 }
 
 detailed_placement

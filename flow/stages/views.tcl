@@ -76,9 +76,13 @@ if {$::env(FLOW_SPEF) ne ""} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $reports/${design}_$corner.lib
-if {$::clock_tree_built} {
-  puts "views: $corner clock insertion [format %.1f [mean_clock_arrival clk]] ps"
-}
+# The mean clock insertion at the registers, which the top's tree allows for
+# ahead of each partition clock pin (flow/dcn_top/cts.tcl); none before the tree
+set insertion [expr {$::clock_tree_built ? [mean_clock_arrival clk] : 0.0}]
+puts "views: $corner clock insertion [format %.1f $insertion] ps"
+set handle [open $reports/${design}_$corner.insertion w]
+puts $handle [format %.1f $insertion]
+close $handle
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $reports/$design.lef
   if {[info exists abstract_open_layers]} {
