@@ -39,3 +39,5 @@ top-groute-5,252942e,dcn_top,groute,-527.2,-56697.5,,0,,,,,"trial by hand: parti
 sampler-eco-4,a969b9e,dcn_sampler,eco,,,,,323,,,,"DRT-1231 retry passes; round one leaves 323 router violations (spacing to VDD/VSS on M1/M2); round two running when recorded"
 sampler-place-6,f2bb147,dcn_sampler,cts_repair,-0.8,-0.8,8.4,,,6304,60.4,52917,"signals and clock on M2-M5; tree repair -0.8 ps; global route running when recorded"
 top-place-6,d468a3b,dcn_top,place,-0.6,-0.6,-11.8,,,5645,72.5,39796,"tail gate without out_ready, lockup false path, M6-open abstract of sampler-place-6; one endpoint (guide_valid)"
+sampler-route-6,f2bb147,dcn_sampler,route,-8.0,-31.7,-0.4,0,0,6325,60.5,53081,"M2-M5: global route 0 overflow at -21.7 ps; detailed route 44 min, 0 violations; views insertion SS 269.3 ps; final and views from the routed database"
+sampler-eco-5,aa57593,dcn_sampler,eco,,,,,305,,,,"on sampler-route-6 (M2-M5, layers consistent): round clock moves 19 far clock sinks (2 to a nearer leaf, 9 new buffers), 312 nets rerouted; detailed route 940 then 309 and 305 violations; stopped to free the threads for the top; final from the routed database"

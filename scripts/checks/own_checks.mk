@@ -8,7 +8,7 @@ OWN_SAMPLER := $(OWN_SIGNOFF)/dcn_sampler
 OWN_OPENROAD := timeout 7200 openroad -exit -no_init -threads 4
 
 OWN_CHECK_TARGETS := check-four-state check-latency check-scan-shift check-flat-timing check-ir-sum \
-                     check-clock-slew check-accumulate-loop check-scan-only-paths
+                     check-clock-slew check-accumulate-loop check-scan-only-paths check-final-cells
 
 .PHONY: own-checks $(OWN_CHECK_TARGETS)
 
@@ -104,4 +104,14 @@ check-scan-only-paths:
 	else \
 	  echo "scan_only_paths: no bad copy written: FAIL"; status=1; \
 	fi; \
+	exit $$status
+
+# No cell that the kit update bans, and the SLVT share at most 32%, in both
+# levels' final netlists (the top counted without the partitions' cells)
+check-final-cells:
+	@status=0; \
+	for netlist in $(OWN_SAMPLER)/layout/final.v $(OWN_TOP)/layout/final.v; do \
+	  python3 scripts/checks/banned_cells.py $$netlist || status=1; \
+	  python3 scripts/checks/slvt_share.py $$netlist || status=1; \
+	done; \
 	exit $$status
