@@ -41,3 +41,4 @@ sampler-place-6,f2bb147,dcn_sampler,cts_repair,-0.8,-0.8,8.4,,,6304,60.4,52917,"
 top-place-6,d468a3b,dcn_top,place,-0.6,-0.6,-11.8,,,5645,72.5,39796,"tail gate without out_ready, lockup false path, M6-open abstract of sampler-place-6; one endpoint (guide_valid)"
 sampler-route-6,f2bb147,dcn_sampler,route,-8.0,-31.7,-0.4,0,0,6325,60.5,53081,"M2-M5: global route 0 overflow at -21.7 ps; detailed route 44 min, 0 violations; views insertion SS 269.3 ps; final and views from the routed database"
 sampler-eco-5,aa57593,dcn_sampler,eco,,,,,305,,,,"on sampler-route-6 (M2-M5, layers consistent): round clock moves 19 far clock sinks (2 to a nearer leaf, 9 new buffers), 312 nets rerouted; detailed route 940 then 309 and 305 violations; stopped to free the threads for the top; final from the routed database"
+top-cts-5,aa57593,dcn_top,cts_repair,-80.7,-1853.1,7.1,,,6694,73.5,51880,"partition pins by one-buffer rounds (within -0.4 to +13.7 ps of target); gated branches -8 to +15 ps; hold met at SS and FF"

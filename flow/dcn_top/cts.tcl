@@ -240,15 +240,5 @@ dict for {index chain} $chains {
     $name $before [pin_arrival $iterm] $count $pin_target]
 }
 
-detailed_placement
-check_placement
-estimate_parasitics -placement
-read_sdc_strict $::env(FLOW_SDC)
-report_clock_latency > $::env(FLOW_REPORTS)/clock_latency.rpt
-report_clock_skew > $::env(FLOW_REPORTS)/clock_skew.rpt
-set insertion [mean_clock_arrival clk]
-puts "clock tree: mean insertion delay [format %.1f $insertion] ps after the macro chains"
-write_stage_metrics [dict create insertion_delay_ps [format %.1f $insertion] \
-  clock_buffers [llength [get_cells -quiet -hierarchical clkbuf*]] \
-  macro_chain_buffers [llength [get_cells -quiet macro_clk_delay_*]]]
-write_db $::env(FLOW_OUTPUT)
+finish_tree " after the macro chains" \
+  [dict create macro_chain_buffers [llength [get_cells -quiet macro_clk_delay_*]]]

@@ -56,21 +56,22 @@ if {[llength [get_clocks -quiet cfg_clk]] > 0} {
   puts "clock tree: cfg_clk delayed by $added buffers to [format %.1f $arrival] ps, clk registers at [format %.1f $target] ps"
 }
 
-detailed_placement
-check_placement
-estimate_parasitics -placement
-
-# Port delays count from the mean clock arrival, so the constraints are read
-# again with the tree in place before anything is reported
-set ::clock_tree_built 1
-read_sdc_strict $::env(FLOW_SDC)
-
-# Insertion delay and skew at the register clock pins
-report_clock_latency > $::env(FLOW_REPORTS)/clock_latency.rpt
-report_clock_skew > $::env(FLOW_REPORTS)/clock_skew.rpt
-set insertion [mean_clock_arrival clk]
-puts "clock tree: mean insertion delay [format %.1f $insertion] ps"
-write_stage_metrics [dict create insertion_delay_ps [format %.1f $insertion] \
-  clock_buffers [llength [get_cells -quiet -hierarchical clkbuf*]]]
-
-write_db $::env(FLOW_OUTPUT)
+# Legalisation, the constraints read again with the tree in place (port
+# delays count from the mean clock arrival), the tree's reports and metrics
+# and the database. A design's own tree stage calls it again after its
+# additions, with their metrics and a note for the log.
+proc finish_tree {{note ""} {metrics {}}} {
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc_strict $::env(FLOW_SDC)
+  report_clock_latency > $::env(FLOW_REPORTS)/clock_latency.rpt
+  report_clock_skew > $::env(FLOW_REPORTS)/clock_skew.rpt
+  set insertion [mean_clock_arrival clk]
+  puts "clock tree: mean insertion delay [format %.1f $insertion] ps$note"
+  write_stage_metrics [dict merge [dict create insertion_delay_ps [format %.1f $insertion] \
+    clock_buffers [llength [get_cells -quiet -hierarchical clkbuf*]]] $metrics]
+  write_db $::env(FLOW_OUTPUT)
+}
+finish_tree

@@ -12,23 +12,7 @@ set reports $::env(FLOW_REPORTS)
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-proc read_extracted {name} {
-  global platform reports
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $reports/$name.spef
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $reports/$name.spef
-  }
-}
-
-# Cell, master and place of every instance
-proc snapshot {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $cells
-}
+source flow/stages/eco_common.tcl
 
 # Legalise new and resized cells with the others locked, take the wires off
 # the nets of every new, resized or moved cell and of the nets named, and
@@ -58,7 +42,7 @@ proc reroute {before nets round} {
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set now [cell_state $inst]
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -75,7 +59,7 @@ proc reroute {before nets round} {
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set now [cell_state $inst]
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
       lappend changed $inst
     }

@@ -21,16 +21,30 @@ if {[info exists ::env(FLOW_GROUTE_CLOCK_NDR)] && $::env(FLOW_GROUTE_CLOCK_NDR) 
   }
   puts "global route: non-default rules taken off $cleared clock nets"
 }
-tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]
+# A design may cap the router's passes against overflow (50 unless told)
+set passes 50
+if {[info exists ::env(FLOW_GROUTE_PASSES)]} {
+  set passes $::env(FLOW_GROUTE_PASSES)
+}
+tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -allow_congestion \
+  -congestion_iterations $passes -verbose]
 estimate_parasitics -global_routing
+report_clock_latency > $reports/clock_latency.rpt
 
 # Setup repair here is limited to the worst tenth of the failing endpoints,
 # because a full pass over the total negative slack takes longer than the
-# detailed route and the tree stage has made one already.
+# detailed route and the tree stage has made one already. A design may leave
+# timing repair to later stages: at the top, setup repair of 169 endpoints
+# took 55 minutes, and hold then read -328 ps on 1,921 endpoints on this wire
+# (run top-groute-6).
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 10
-repair_timing -hold -hold_margin 10
+if {![info exists ::env(FLOW_GROUTE_TIMING_REPAIR)] || $::env(FLOW_GROUTE_TIMING_REPAIR) ne "off"} {
+  repair_timing -setup -repair_tns 10
+  repair_timing -hold -hold_margin 10
+} else {
+  puts "global route: timing repair left to later stages"
+}
 detailed_placement
 check_placement
 tee -variable repair_log [list global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -verbose]
