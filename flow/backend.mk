@@ -77,8 +77,9 @@ endef
 
 # Top global route: the clock nets' non-default rules off (run top-groute-3),
 # 30 passes against overflow (no overflow after 28 in the trial top-groute-5,
-# and 45 minutes for 50 in top-groute-6), and timing repair left to later stages
-BACKEND_TOP_GROUTE := FLOW_GROUTE_CLOCK_NDR=off FLOW_GROUTE_PASSES=30 FLOW_GROUTE_TIMING_REPAIR=off
+# and 45 minutes for 50 in top-groute-6; 16 overflowed edges after 30 in
+# top-groute-7), and repair left to later stages
+BACKEND_TOP_GROUTE := FLOW_GROUTE_CLOCK_NDR=off FLOW_GROUTE_PASSES=30 FLOW_GROUTE_REPAIR=off
 BACKEND_SEGMENTS := FLOW_SCAN_SEGMENTS="u_sampler_0 u_sampler_1 u_sampler_2 u_sampler_3"
 BACKEND_TOP_ENV := FLOW_PARTITION_VIEWS=build/dcn_sampler/views
 build/dcn_sampler/groute/metrics.txt: build/dcn_sampler/groute/dcn_sampler.odb
@@ -96,7 +97,8 @@ $(eval $(call backend_stage,dcn_sampler,groute,build/dcn_sampler/cts_repair/dcn_
 $(eval $(call backend_stage,dcn_sampler,route,build/dcn_sampler/groute/dcn_sampler.odb,flow/stages/detail_route.tcl,build/dcn_sampler/groute/metrics.txt,slow fast,$(call BACKEND_ROUTE,dcn_sampler),$(BACKEND_ROUTE_THREADS)))
 $(eval $(call backend_stage,dcn_sampler,eco,build/dcn_sampler/route/dcn_sampler.odb,flow/stages/eco.tcl,,slow fast,,$(BACKEND_ROUTE_THREADS)))
 # Threshold-voltage swaps only, with no rerouting
-$(eval $(call backend_stage,dcn_sampler,eco_vt,build/dcn_sampler/route/dcn_sampler.odb,flow/stages/eco_vt.tcl,,slow fast,))
+build/dcn_sampler/route/routed.spef: build/dcn_sampler/route/dcn_sampler.odb
+$(eval $(call backend_stage,dcn_sampler,eco_vt,build/dcn_sampler/route/dcn_sampler.odb,flow/stages/eco_vt.tcl,build/dcn_sampler/route/routed.spef flow/stages/eco_common.tcl,slow fast,FLOW_ECO_SPEF=build/dcn_sampler/route/routed.spef))
 # The final stage reads the threshold-voltage ECO's database, since the
 # two-round ECO (make sampler-eco) leaves router violations on its rerouted
 # clock nets (runs sampler-eco-4 and sampler-eco-5).

@@ -42,3 +42,6 @@ top-place-6,d468a3b,dcn_top,place,-0.6,-0.6,-11.8,,,5645,72.5,39796,"tail gate w
 sampler-route-6,f2bb147,dcn_sampler,route,-8.0,-31.7,-0.4,0,0,6325,60.5,53081,"M2-M5: global route 0 overflow at -21.7 ps; detailed route 44 min, 0 violations; views insertion SS 269.3 ps; final and views from the routed database"
 sampler-eco-5,aa57593,dcn_sampler,eco,,,,,305,,,,"on sampler-route-6 (M2-M5, layers consistent): round clock moves 19 far clock sinks (2 to a nearer leaf, 9 new buffers), 312 nets rerouted; detailed route 940 then 309 and 305 violations; stopped to free the threads for the top; final from the routed database"
 top-cts-5,aa57593,dcn_top,cts_repair,-80.7,-1853.1,7.1,,,6694,73.5,51880,"partition pins by one-buffer rounds (within -0.4 to +13.7 ps of target); gated branches -8 to +15 ps; hold met at SS and FF"
+top-groute-6,aa57593,dcn_top,groute,-472.9,-60614.0,-328.5,0,,,,,"on top-cts-5: 0 overflow after 50 passes (45 min); setup repair of 169 endpoints took 55 min to -226.0 ps; hold then -328.5 ps on 1,921 endpoints; stopped, no database"
+signoff-sampler-4,f2bb147,dcn_sampler,signoff,-8.0,-31.7,-0.4,,0,6325,60.5,53081,"sampler-route-6 without ECO, both modes, SS TT FF: 24 pass; slack (setup -8.0 ps, 7 endpoints; hold -0.4 ps at FF, 1), clocks (slew 137.1 ps at TT, 22 pins) and six stale electrical rows"
+top-groute-7,4367b8f,dcn_top,groute,,,,16,,,,,"30 passes in 26 min, 16 overflowed edges; GRT-wire clock latency 354 to 1,023 ps at the registers; repair_design made no repair in 50 min (each repeater re-runs the maze passes), stopped; no database"

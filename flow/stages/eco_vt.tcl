@@ -20,6 +20,14 @@ set db [ord::get_db]
 
 source flow/stages/eco_common.tcl
 
+# Parasitics from the route stage's extraction of the same wire: extracting
+# here would drop the router's patches from the database that this stage
+# writes (a trial of this stage lost one on M2, and signoff's gds/wires
+# check failed on it)
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(FLOW_ECO_SPEF)
+}
+
 proc worst {kind} {
   set value 1e9
   foreach corner [sta::scenes] {
@@ -49,8 +57,13 @@ proc dont_use {master} {
   return 0
 }
 
-read_extracted before
 set before [snapshot]
+set wired [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
+}
 set setup_before [worst max]
 set hold_before [worst min]
 puts [format "eco_vt: before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -69,16 +82,16 @@ proc try_swap {inst new improve other floor} {
   return 0
 }
 
-# A swap tells the global router that its net changed, and with no global
-# route loaded that stops the session (signal 11 in addDirtyNet), so the
-# router's incremental mode is open around the swaps. The guides that it
-# rewrites at the end are not used: no net is routed again.
-global_route -start_incremental
+# No global route is loaded: the router's incremental mode takes the wire off
+# every net whose cell was swapped, tried swaps too (59 nets in a trial of
+# this stage), and repair_timing with no global route loaded stops the
+# session (signal 11 in the router's addDirtyNet). A plain swapMaster keeps
+# the wire.
 
 # Setup: along the worst failing paths, each cell in turn takes the next
 # faster flavour that the flow may use. repair_timing -sequence vt_swap also
 # changes drive strength (SDFHx1 to SDFHx4 in a trial of this stage), which
-# needs rerouting, so it is not used.
+# needs rerouting.
 set setup_swaps 0
 set hold_floor [expr {min([worst min], 0.0)}]
 set tried [dict create]
@@ -147,8 +160,6 @@ for {set step 0} {$step < 50} {incr step} {
   puts [format "eco_vt: %s %s to %s: setup %.1f ps, hold %.1f ps" $found $old $new [worst max] [worst min]]
 }
 
-global_route -end_incremental
-
 # Every change is a flavour swap in place: the same cell, place and orientation
 set changed 0
 foreach inst [$block getInsts] {
@@ -172,6 +183,11 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $before] != [llength [$block getInsts]]} {
   error "eco_vt: the cell count changed"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [dict exists $wired [$net getName]] && [$net getWire] eq "NULL"} {
+    error "eco_vt: [$net getName] lost its wire"
+  }
 }
 puts [format "eco_vt: %d cells swapped (%d for hold): setup %.1f ps, hold %.1f ps" $changed $swaps [worst max] [worst min]]
 write_db $::env(FLOW_OUTPUT)

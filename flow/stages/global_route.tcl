@@ -34,16 +34,18 @@ report_clock_latency > $reports/clock_latency.rpt
 # Setup repair here is limited to the worst tenth of the failing endpoints,
 # because a full pass over the total negative slack takes longer than the
 # detailed route and the tree stage has made one already. A design may leave
-# timing repair to later stages: at the top, setup repair of 169 endpoints
-# took 55 minutes, and hold then read -328 ps on 1,921 endpoints on this wire
-# (run top-groute-6).
+# all repair to later stages: at the top, setup repair of 169 endpoints took
+# 55 minutes, and hold then read -328 ps on 1,921 endpoints on this wire (run
+# top-groute-6); and with overflowed edges left, each repeater that
+# repair_design inserts sends the router through its maze passes again (run
+# top-groute-7: no net repaired in 50 minutes).
 global_route -start_incremental
-repair_design
-if {![info exists ::env(FLOW_GROUTE_TIMING_REPAIR)] || $::env(FLOW_GROUTE_TIMING_REPAIR) ne "off"} {
+if {![info exists ::env(FLOW_GROUTE_REPAIR)] || $::env(FLOW_GROUTE_REPAIR) ne "off"} {
+  repair_design
   repair_timing -setup -repair_tns 10
   repair_timing -hold -hold_margin 10
 } else {
-  puts "global route: timing repair left to later stages"
+  puts "global route: repair left to later stages"
 }
 detailed_placement
 check_placement
