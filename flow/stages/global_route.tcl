@@ -39,18 +39,23 @@ report_clock_latency > $reports/clock_latency.rpt
 # top-groute-6); and with overflowed edges left, each repeater that
 # repair_design inserts sends the router through its maze passes again (run
 # top-groute-7: no net repaired in 50 minutes).
-global_route -start_incremental
+set logs [list $route_log]
 if {![info exists ::env(FLOW_GROUTE_REPAIR)] || $::env(FLOW_GROUTE_REPAIR) ne "off"} {
+  global_route -start_incremental
   repair_design
   repair_timing -setup -repair_tns 10
   repair_timing -hold -hold_margin 10
+  detailed_placement
+  check_placement
+  tee -variable repair_log [list global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -verbose]
+  lappend logs $repair_log
+  estimate_parasitics -global_routing
 } else {
+  # Nothing moves, so nothing is legalised or routed again: with no repair,
+  # the stage's legalisation still moved cells (1% of wire length) and the
+  # router then rerouted 15,708 nets for over 45 minutes (run top-groute-8)
   puts "global route: repair left to later stages"
 }
-detailed_placement
-check_placement
-tee -variable repair_log [list global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -verbose]
-estimate_parasitics -global_routing
 
 # ASAP7 has no antenna rules, so this is expected to find nothing
 repair_antennas
@@ -58,7 +63,7 @@ check_antennas -report_file $reports/antennas.rpt
 
 # Overflow is the last figure of the congestion table's total line
 set overflow 0
-foreach log [list $route_log $repair_log] {
+foreach log $logs {
   if {[regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> total]} {
     set overflow $total
   } else {
