@@ -46,4 +46,4 @@ top-groute-6,aa57593,dcn_top,groute,-472.9,-60614.0,-328.5,0,,,,,"on top-cts-5: 
 signoff-sampler-4,f2bb147,dcn_sampler,signoff,-8.0,-31.7,-0.4,,0,6325,60.5,53081,"sampler-route-6 without ECO, both modes, SS TT FF: 24 pass; slack (setup -8.0 ps, 7 endpoints; hold -0.4 ps at FF, 1), clocks (slew 137.1 ps at TT, 22 pins) and six stale electrical rows"
 top-groute-7,4367b8f,dcn_top,groute,,,,16,,,,,"30 passes in 26 min, 16 overflowed edges; GRT-wire clock latency 354 to 1,023 ps at the registers; repair_design made no repair in 50 min (each repeater re-runs the maze passes), stopped; no database"
 signoff-sampler-5,59f85e1,dcn_sampler,signoff,-5.8,-25.0,4.2,,0,6325,60.5,53081,"threshold-voltage ECO (3 swaps); SIGNOFF OPEN, 25 pass; setup -5.8 ps (7 endpoints) and clock slew 137.1 ps (22 pins) open; port skew 26.3 ps, IR 0.30%, 57.9 mW"
-top-groute-8,10399df,dcn_top,groute,,,,,,,,,"30 passes, no repair: the stage still legalised (1% of wire length moved) and the router rerouted 15,708 nets incrementally for over 45 min; stopped; the stage now skips both when it makes no repair"
+top-groute-8,59f85e1,dcn_top,groute,,,,,,,,,"30 passes, no repair: the stage still legalised (1% of wire length moved) and the router rerouted 15,708 nets incrementally for over 45 min; stopped; the stage now skips both when it makes no repair"
