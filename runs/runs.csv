@@ -48,3 +48,4 @@ top-groute-7,4367b8f,dcn_top,groute,,,,16,,,,,"30 passes in 26 min, 16 overflowe
 signoff-sampler-5,59f85e1,dcn_sampler,signoff,-5.8,-25.0,4.2,,0,6325,60.5,53081,"threshold-voltage ECO (3 swaps); SIGNOFF OPEN, 25 pass; setup -5.8 ps (7 endpoints) and clock slew 137.1 ps (22 pins) open; port skew 26.3 ps, IR 0.30%, 57.9 mW"
 top-groute-8,59f85e1,dcn_top,groute,,,,,,,,,"30 passes, no repair: the stage still legalised (1% of wire length moved) and the router rerouted 15,708 nets incrementally for over 45 min; stopped; the stage now skips both when it makes no repair"
 top-groute-9,3ac281f,dcn_top,groute,-436.4,-115158.4,-192.6,16,,6694,73.5,51880,"30 passes, no repair, no legalisation: 16 overflowed edges; on its wire hold -182.7/-192.6 ps (partial adder split-gate branch: 198 ps into its first delay buffer, 119 ps on a last clock wire), setup -436.4 ps (pass select through hold buffers); detailed route started"
+top-route-1,3ac281f,dcn_top,route,,,,,21608,,,,"on top-groute-9, 8 threads: 21,608 violations after the first pass (35 min); second pass running at the end of the session, no database"
