@@ -12,16 +12,20 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks/own_checks.mk
 include eco/eco.mk
+include eco/handoff.mk
 
 .PHONY: help ci ci-function ci-sampler ci-top test model-test cases-check bench bench-sampler mutants mutants-sampler
 .PHONY: early-sampler early-top floorplan-check netlist-checks signoff signoff-sampler signoff-top
+.PHONY: signoff-sampler-eco signoff-top-eco own-checks-eco
 
 help:
 	@echo "make ci            checks that CI runs on every landing"
 	@echo "make test          model tests and the bench on the RTL"
 	@echo "make sampler-place partition through placed timing repair"
 	@echo "make top-place     top through placed timing repair"
-	@echo "make signoff       both levels to GDS, the sign-off command on each and the own checks"
+	@echo "make signoff       both levels to GDS and through the kit-update ECO, the sign-off command on"
+	@echo "                   all four databases and the own checks on the frozen and the ECO layouts"
+	@echo "make handoff       hand-off views of both levels in build/handoff/"
 
 # Reference model and generated cases
 model-test:
@@ -82,17 +86,30 @@ bump-map-check: build/dcn_top/grid/dcn_top.odb
 	BUMP_ODB=build/dcn_top/grid/dcn_top.odb BUMP_CONFIG=$(BUILD)/bump_map/dcn_top.toml openroad -exit -no_init -threads 1 scripts/power/bump_map.tcl
 	diff signoff/dcn_top.toml $(BUILD)/bump_map/dcn_top.toml
 
-# Whole sign-off of both levels from their GDS, then the project's own checks.
-# Every part runs, and the target fails if any of them did.
+# Whole sign-off of both levels from their GDS, then the project's own checks,
+# first on the frozen databases and then on the kit-update ECO's. Every part
+# runs, and the target fails if any of them did.
 signoff-sampler: build/dcn_sampler/final/dcn_sampler.gds
 	signoff run signoff/dcn_sampler.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dcn_sampler
 
 signoff-top: build/dcn_top/final/dcn_top.gds $(BACKEND_SAMPLER_VIEWS)
 	signoff run signoff/dcn_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dcn_top
 
+# Kit-update ECO of both levels on the updated kit, each run in a folder of
+# build/signoff-eco, where the own checks then read both levels
+signoff-sampler-eco: build/dcn_sampler_eco/final/dcn_sampler.gds $(KIT_PLATFORM_DONE)
+	signoff run signoff/dcn_sampler_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco/dcn_sampler
+
+signoff-top-eco: build/dcn_top_eco/final/dcn_top.gds $(ECO_SAMPLER_VIEWS) $(KIT_PLATFORM_DONE)
+	signoff run signoff/dcn_top_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco/dcn_top
+
+own-checks-eco: $(KIT_PLATFORM_DONE)
+	$(MAKE) --no-print-directory own-checks OWN_SIGNOFF=$(BUILD)/signoff-eco OWN_CHECKS=$(BUILD)/own_checks-eco \
+	  FLOW_HOME=$(CURDIR)/$(KIT_UPDATE_HOME)
+
 signoff: build/dcn_sampler/final/dcn_sampler.gds build/dcn_top/final/dcn_top.gds $(BACKEND_SAMPLER_VIEWS)
 	@failed=""; \
-	for part in signoff-sampler signoff-top own-checks; do \
+	for part in signoff-sampler signoff-top own-checks signoff-sampler-eco signoff-top-eco own-checks-eco; do \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

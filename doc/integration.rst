@@ -5,13 +5,61 @@ Quassia-DCN is a hard macro for the NPU. It abuts the upstream engine on its
 west edge, faces the reconstruction engine across a channel on its east edge,
 takes AXI4-Lite from the north and its core clock from the south. Inside it
 are the top level ``dcn_top`` and four placements of one hardened sampler
-partition. The ports, registers and stream order are given in the interface
-specification (Quassia-DCN interface) and the function in the specification
-(Quassia-DCN specification). These notes give what the chip team needs to
-place, clock, reset, program, test and power the block.
+partition, ``dcn_sampler``. The ports, registers and stream order are given in
+the interface specification (Quassia-DCN interface) and the function in the
+specification (Quassia-DCN specification). These notes give what the chip
+team needs to place, clock, reset, program, test and power the block.
 
-No figure of the built block has been measured yet. Size, power, insertion
-delay and slack come with the hand-off views.
+The block is not signed off yet. Every figure below names the run that made
+it (``runs/runs.csv`` and the run records in ``runs/``), and a figure that
+misses its target says so.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/dcn_top/``
+and ``build/handoff/dcn_sampler/``. The chip needs only the top's. The
+partition's views are those that the top was built and timed with, and they
+serve flat timing across the hierarchy.
+
+==================  ==============================  ========================================================
+view                file in build/handoff/dcn_top   made by
+==================  ==============================  ========================================================
+layout              dcn_top.gds                     the final stage, streamed from the final DEF by KLayout
+abstract            dcn_top.lef                     ``write_abstract_lef`` on the final database
+timing models       dcn_top_SS.lib, _TT, _FF        ``write_timing_model``, one session a corner
+netlist             dcn_top.v                       the final stage, without taps and fill
+parasitics          dcn_top_SS.spef, _TT, _FF       extraction of the final layout
+constraints         dcn_top.func.sdc, .shift.sdc    the committed SDC of each mode
+clock insertion     dcn_top_SS.insertion, _TT, _FF  mean clock arrival at the registers, each clock
+checksums           manifest.txt                    written last, with the databases the views came from
+==================  ==============================  ========================================================
+
+The partition's folder holds the same set under the name ``dcn_sampler``.
+
+``HANDOFF_FROM`` chooses the databases. With ``eco``, the default, the views
+come from the kit-update ECO (``build/dcn_top_eco/final`` and
+``build/dcn_sampler_eco/final``) on the updated kit. With ``frozen`` they come
+from the flow's own final databases on the installed kit. The views should be
+taken from whichever set signed off last, and the updated set is the one to
+integrate once it signs off.
+
+Each timing model is written in an OpenROAD session with only its own corner
+loaded, because with several corners loaded the fast model takes the slow
+corner's clock-to-output. The constraints are read without their
+``set_driving_cell`` lines, because ``write_timing_model`` would count a
+port's driving cell into every arc from that port (about 25 ps on the clock
+port), while the chip drives the ports with its own cells. The top's model of
+each corner is written with the partition's model of the same corner in all
+four placements. The macros' Liberty is typical only, so every model's
+figures for paths through a memory are estimates.
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level are
+the same extraction under each corner's name. The SDC files call
+``at_mean_arrival`` from the sign-off command's helper
+(``/opt/signoff/sdc.tcl``), which sets each port budget against the mean
+clock arrival at the registers. A tool without that helper must take the
+reference pins from the sign-off run's ``timing/MODE/CORNER/effective.sdc``.
 
 Clocks
 ------
@@ -28,14 +76,36 @@ The two functional clocks are synchronous, and the block's constraints treat
 them as related clocks whose rising edges are aligned at its ports. The
 chip's clock network must deliver them aligned, because any offset there is
 taken from the margin of the crossing between them. Both clocks must run
-whenever a reset is asserted or released.
+whenever a reset is asserted or released. The setup uncertainty is 25 ps and
+the hold uncertainty 8 ps.
+
+The ``clk`` tree starts at the pin at the south edge's midpoint and takes the
+four partition clock pins as sinks with the partition's own insertion. The
+``cfg_clk`` tree is built to the insertion of the top's ``clk`` registers.
+The port budgets count from the mean clock arrival at the registers, so the
+chip sees the block's insertion as the offset between its clock pin and the
+ports' timing. Figures of the current databases:
+
+=======================================  ============  ============  ===================================
+figure                                   SS            FF            run
+=======================================  ============  ============  ===================================
+top, mean ``clk`` insertion              675.9 ps      417.5 ps      top-route-3
+partition, mean insertion at its pin     269.3 ps      166.6 ps      sampler-route-6 (views, TT 204.1 ps)
+top, port register skew (limit 45.5 ps)  154.4 ps      119.0 ps      signoff-top-2, open
+partition, port register skew            26.3 ps                     signoff-sampler-5
+=======================================  ============  ============  ===================================
+
+The skew of the top's port registers is over its limit (5% of the period),
+because a branch of the main tree that repair split with long-wire buffers
+reaches the weight store's port registers late. It is listed in
+``signoff/pending`` as open.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the AXI4-Lite slave. Both
 are active low, may assert at any time and are synchronized inside the block,
-so they may also be released at any time. Minimum lengths:
+so they may also be released at any time.
 
 =========  ================  =================================================
 reset      low for at least  clears
@@ -44,30 +114,26 @@ rst_n      16 clk cycles     engine, streams, configuration registers, staging
 cfg_rst_n  8 cfg_clk cycles  AXI4-Lite slave alone, the engine runs on
 =========  ================  =================================================
 
-At power-up both resets are held low while the clocks start, and for at
-least their minimum lengths once both clocks run. They may be released in
-either order. The memories keep their contents through every reset, and
-their contents after power-up are unknown, so the host loads them before the
-first picture. After ``rst_n`` the upstream engine and the host restart their
-streams at a picture start. An AXI4-Lite access that meets a core reset is
-answered with SLVERR. One that meets ``cfg_rst_n`` gets no response, so the
-AXI4-Lite master must be reset together with the slave.
+The specification derives both lengths (section Resets). At power-up both
+resets are held low while the clocks start, and for at least their minimum
+lengths once both clocks run. They may be released in either order. The
+memories keep their contents through every reset, and their contents after
+power-up are unknown, so the host loads them before the first picture. After
+``rst_n`` the upstream engine and the host restart their streams at a picture
+start. An AXI4-Lite access that meets a core reset is answered with SLVERR.
+One that meets ``cfg_rst_n`` gets no response, so the AXI4-Lite master must be
+reset together with the slave.
 
-Streams
--------
+Streams and programming
+-----------------------
 
 The feature and guide streams come from the upstream engine on the west
 edge, and the output stream leaves on the east edge. For each picture of W x H
 (the registers ``PICTURE_WIDTH`` and ``PICTURE_HEIGHT``) the feature stream
 carries ceil(H/8) x W columns of 64 beats, strip by strip, the guide stream
 W x H beats and the output stream W x H beats, the last two in position
-order. Pictures follow each other with no gap or marker. The feature source
-may send continuously, because the block holds ``feat_ready`` low whenever it
-has no room, and it keeps accepting the next picture's first columns while
-the engine finishes a picture or waits for the host.
-
-Programming sequence
---------------------
+order. The feature source may send continuously, because the block holds
+``feat_ready`` low whenever it has no room.
 
 1. After reset ``STATUS.idle`` is 1 and ``CONTROL.run`` is 0.
 2. Write ``PICTURE_WIDTH``, ``PICTURE_HEIGHT``, ``OFFSET_SHIFT`` and the 16
@@ -78,17 +144,17 @@ Programming sequence
    (92 + 4 x 108) x 4 = 2,096 writes.
 4. Write ``CONTROL.run`` = 1. The next guide beat starts a picture.
 5. To change weights or registers between pictures, write ``CONTROL.run`` =
-   0, read ``STATUS`` until ``idle`` is 1 (the picture in progress finishes
-   and its outputs leave), make the changes, and write ``CONTROL.run`` = 1
-   again. The feature stream need not stop meanwhile.
+   0, read ``STATUS`` until ``idle`` is 1, make the changes, and write
+   ``CONTROL.run`` = 1 again.
 
 Register and memory writes while the engine runs are refused with SLVERR and
 change nothing, except a write of ``CONTROL``.
 
-Port budgets
-------------
+Port budgets and loads
+----------------------
 
-The budgets are against the clock named, at the block's ports.
+The budgets are against the clock named, counted from the mean clock arrival
+at the registers. The constraints are in ps and fF, as the kit's Liberty is.
 
 ===========================  =======  ============  ============  ==================  ======
 ports                        clock    input delay   output delay  driver              load
@@ -97,11 +163,12 @@ feat_*, guide_* inputs       clk      360 ps                      BUFx4_ASAP7_75
 feat_ready, guide_ready      clk                    450 ps        BUFx4_ASAP7_75t_R   3 fF
 out_* (both directions)      clk      450 ps        450 ps        BUFx4_ASAP7_75t_R   10 fF
 s_axi_* (both directions)    cfg_clk  800 ps        800 ps        BUFx4_ASAP7_75t_R   5 fF
-every port in shift mode     scan     40%           40%           BUFx4_ASAP7_75t_R   5 fF
+scan_in, scan_out (func)     clk      364 ps        364 ps        BUFx4_ASAP7_75t_R   5 fF
+every port in shift mode     scan     4 ns (40%)    4 ns (40%)    BUFx4_ASAP7_75t_R   5 fF
 ===========================  =======  ============  ============  ==================  ======
 
-The minimum delays are 0. The constraints are in ps and fF, as the kit's
-Liberty is.
+The minimum delays are 0. The partition's own budgets, which the top keeps,
+are in the interface specification (section Partition port timing).
 
 Pins
 ----
@@ -118,52 +185,106 @@ south   ``clk`` at the midpoint, ``scan_enable``, ``scan_mode``, ``scan_in``, ``
 The block uses every metal layer up to M9 (signals to M7, power on M8 and
 M9), so no chip wiring crosses it.
 
-Scan
-----
-
-The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Each
-runs through the top level's own segment and then through chain ``i`` of
-partitions 0, 1, 2 and 3. For shift, ``scan_mode`` and ``scan_enable`` are 1
-and both clock ports carry the 10 ns scan clock. ``scan_mode`` = 1 also passes
-both port resets straight to the logic, so the tester controls them directly.
-In functional use ``scan_mode`` and ``scan_enable`` are tied to 0. The scan
-flops have only an inverted output, so a chain with an odd number of flops
-returns its pattern inverted. The chain lengths are reported when the chains
-are stitched.
-
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``, one rail each (0.63 V at the SS corner). The block
-carries its own mesh on M8 and M9 and expects a flip-chip bump map over it at
-about 40 um pitch, VDD and VSS alternating, with each bump on the M9 straps
-below it. The static drop limits assume that map: 2.0% in the top level and
-1.0% inside a partition, 3% in all. The analysis takes the macro powers of
-the specification (1.5 mW for each 256x32 macro, 4 mW for each 256x128 and
-2 mW for each other). The bump positions are written with the hand-off views
-and must be matched by the chip's bump plan.
+The supplies are ``VDD`` and ``VSS``, one net each, at 0.63 V at the SS
+corner. The top carries a mesh of M8 and M9 straps over its whole area,
+joined through M7 to its own M5 and M6 straps and to each partition's M6
+supply pins. The block is fed by flip-chip bumps on the M9 straps. The
+sign-off analysis takes this bump map (``signoff/dcn_top.toml``, section
+power), and the chip's bump plan must match it:
 
-Hand-off views
---------------
+=====  ==============================================  ============================================  =====
+rail   x of the pad centres                            y of the pad centres                          pads
+=====  ==============================================  ============================================  =====
+VDD    8.69 um, then every 40 um to 448.69 um (12)     14.345 um, then every 40 um to 214.345 (6)    72
+VSS    28.69 um, then every 40 um to 428.69 um (11)    34.345 um, then every 40 um to 194.345 (5)    55
+=====  ==============================================  ============================================  =====
 
-All of these are to be produced by make. The ECO, which takes the block to
-the updated kit, writes the same set from its databases, and those are the
-views to integrate once the updated database signs off.
+The pads stand on a 20 um checkerboard centred on the die, so that VDD and
+VSS alternate along every diagonal and each rail has a pad every 40 um along
+both axes. ``make bump-map`` writes this map from the top's grid into the
+sign-off configuration, and ``make bump-map-check`` fails if the committed
+map differs from the grid's.
 
-=========================  ======================================================  ==============================================================
-view                       top                                                     partition
-=========================  ======================================================  ==============================================================
-GDS                        build/dcn_top/final/dcn_top.gds                         build/dcn_sampler/final/dcn_sampler.gds
-LEF abstract               build/dcn_top/abstract/dcn_top.lef                      build/dcn_sampler/abstract/dcn_sampler.lef
-Liberty, SS, TT and FF     build/dcn_top/abstract/dcn_top_{slow,typical,fast}.lib  build/dcn_sampler/abstract/dcn_sampler_{slow,typical,fast}.lib
-netlist                    build/dcn_top/final/dcn_top.v                           build/dcn_sampler/final/dcn_sampler.v
-SPEF                       build/dcn_top/final/dcn_top.spef                        build/dcn_sampler/final/dcn_sampler.spef
-SDC, functional and shift  build/dcn_top/final/dcn_top.{func,shift}.sdc            build/dcn_sampler/final/dcn_sampler.{func,shift}.sdc
-bump positions             build/dcn_top/final/dcn_top.bumps.csv                   none, the top feeds it
-=========================  ======================================================  ==============================================================
+Each pad is 16 um square, fed in the analysis at three points 6 um apart
+on every M9 strap of its rail below it. The static drop limit of 3% a rail is shared,
+because the drops of the two levels add: 2.0% for the top and 1.0% inside a
+partition. The analysis takes 1.5 mW for each 256x32 macro, 4 mW for each
+256x128 macro and 2 mW for each other macro, and the power of the bench's
+sustained workload.
 
-The partition views are for the top's own build and for flat timing, and the
-chip needs only the top's. The SDC files are the committed constraints of each
-mode, copied with the views. Each Liberty view is written in a session with
-its one corner loaded. ASAP7 has one set of extraction rules, so one SPEF
-serves every corner.
+==============================  ==========  ========  =====================================
+figure                          limit       measured  run
+==============================  ==========  ========  =====================================
+partition drop                  1.0%        0.30%     signoff-sampler-5
+top drop, VDD                   2.0%        3.01%     signoff-top-2, open
+top drop, VSS                   2.0%        2.10%     signoff-top-2, open
+both levels added               3%          3.31%     check-ir-sum on signoff-top-1, open
+partition power, workload, TT               57.9 mW   signoff-sampler-5
+==============================  ==========  ========  =====================================
+
+The top's worst drop is at the offset buffer's register file on the west
+edge, whose supply connection is still open.
+
+Scan
+----
+
+The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain
+``i`` runs through the top's own segment ``i`` and then through chain ``i``
+of partitions 0, 1, 2 and 3. Lockup latches (DLLx1) stand wherever a chain
+crosses a level or a clock, 36 in all. The lengths below are those of the
+scan stitch that run top-route-3 was built on, and every chain of that
+build's final netlists shifted a pattern with no wrong bit (check-scan-shift
+on signoff-top-1):
+
+=====  ==========  ====================  =====  ============
+chain  top flops   partition flops (4x)  flops  returns
+=====  ==========  ====================  =====  ============
+0      678         4 x 367               2,146  as shifted in
+1      678         4 x 367               2,146  as shifted in
+2      678         4 x 367               2,146  as shifted in
+3      679         4 x 368               2,151  inverted
+4      678         4 x 367               2,146  as shifted in
+5      678         4 x 367               2,146  as shifted in
+6      678         4 x 367               2,146  as shifted in
+7      679         4 x 368               2,151  inverted
+=====  ==========  ====================  =====  ============
+
+To shift, hold ``scan_mode`` and ``scan_enable`` at 1 and clock both clock
+ports with the 10 ns scan clock. ``scan_mode`` = 1 passes both port resets
+straight to the logic, so the tester controls them directly, and the clock
+gates are open through their test enable. A chain is loaded and unloaded in
+2,151 clocks. The scan flops have only an inverted output, so each flop
+inverts the data, and a chain with an odd number of flops returns its
+pattern inverted. The latches do not invert. In functional use
+``scan_mode`` and ``scan_enable`` are tied to 0.
+
+Kit update
+----------
+
+The late kit release makes two changes, which ``make kit-platform`` applies
+by script to a copy of the installed kit under ``build/kit_update/flow``:
+
+* Every smallest-drive SLVT cell (the lowest drive of each SLVT cell family)
+  and every SLVT XOR and XNOR cell is banned: 101 cells, each marked
+  ``dont_use`` in the SLVT Liberty of all three corners. The list is derived
+  from the Liberty (``build/kit_update/banned_cells.tsv``).
+* Wire capacitance rises by 12% on M1 to M3 and by 8% on M4 to M7, in the
+  flow's layer estimates (``setRC.tcl``) and in the extraction rules that
+  both the flow and the sign-off command use.
+
+``make kit-check`` proves that the copy carries both changes and that the
+installed kit carries neither. The banned cells have been kept out of
+synthesis and repair from the first run, so the frozen databases hold none.
+
+The ECO (``make eco``) works on the frozen routed databases. It changes the
+partition once, and the top reads the ECO'd partition's views, so the change
+lands in all four placements. It swaps any banned cell for a legal one of the
+same function, repairs slew, capacitance, setup and hold on the wire as the
+updated rules extract it, and routes again only the nets that it touched. It
+moves no macro, pin or partition boundary, and it stops if one has moved. Its
+sign-off configurations (``signoff/dcn_sampler_eco.toml`` and
+``signoff/dcn_top_eco.toml``) hold it to the same locked limits on the
+updated kit.

@@ -10,14 +10,24 @@ ECO_SAMPLER_FROZEN_LEF ?= build/dcn_sampler/views/dcn_sampler.lef
 # Repair rounds on each level. Each round reroutes what it touched and is
 # timed on its own extracted wire, because a net whose pins change loses its
 # extracted parasitics in the session that changes it. One round is the
-# default: a second on the partition found -12.8 ps, repaired to -12.4 ps
-# and read -13.7 ps once routed again (run sampler-kit-eco-3).
-ECO_ROUNDS_dcn_sampler ?= 1
+# default at the top: a second on the partition found -12.8 ps, repaired to
+# -12.4 ps and read -13.7 ps once routed again (run sampler-kit-eco-3). The
+# partition takes two, since round 1 also moves far-sink clock buffers, whose
+# new clock arrivals the round's own repair cannot see (their nets have no
+# extracted wire in its session): round 2 repairs on the extracted result.
+ECO_ROUNDS_dcn_sampler ?= 2
 ECO_ROUNDS_dcn_top ?= 1
 ECO_HOLD_MARGIN ?= 5
+# The incremental global route's passes against overflow: at the top each
+# pass took about 9 min over the 5,327 nets that the round changed, and 8 had
+# run after 70 min (run top-kit-eco-1)
+ECO_GROUTE_PASSES ?= 5
 ECO_ROUTE_PASSES ?= 20
+# Name prefix of the far-sink clock buffers that the tree stage added
+# (eco/eco_procs.tcl, mend_far_clock_buffers), moved beside the tree in round 1
+ECO_FAR_CLOCK_PREFIX ?= cts_far_buf_
 
-ECO_SCRIPTS := eco/eco_procs.tcl flow/stages/eco_common.tcl flow/stages/stage_reports.tcl
+ECO_SCRIPTS := eco/eco_procs.tcl flow/stages/eco_common.tcl flow/stages/stage_reports.tcl flow/stages/clock_sinks.tcl
 ECO_KIT_INPUTS := $(KIT_PLATFORM_DONE) $(KIT_UPDATE_DIR)/banned_cells.txt
 ECO_KIT_ENV = FLOW_HOME=$(CURDIR)/$(KIT_UPDATE_HOME) ECO_BANNED=$(KIT_UPDATE_DIR)/banned_cells.txt \
   FLOW_DONT_USE="$(FLOW_DONT_USE_PLACE)" QT_QPA_PLATFORM=offscreen
@@ -72,7 +82,7 @@ endef
 eco_from = $(if $(filter 1,$(2)),$(3),build/$(1)_eco/round_$(shell expr $(2) - 1)/$(1).odb)
 eco_spef = $(if $(filter 1,$(2)),build/$(1)_eco/extract/frozen.spef,build/$(1)_eco/round_$(shell expr $(2) - 1)/eco.spef)
 define eco_round
-$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES))
+$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none))
 build/$(1)_eco/round_$(2)/eco.spef: build/$(1)_eco/round_$(2)/$(1).odb
 endef
 

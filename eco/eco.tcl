@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source flow/common/load.tcl
 source flow/stages/stage_reports.tcl
 source flow/stages/eco_common.tcl
+source flow/stages/clock_sinks.tcl
 source eco/eco_procs.tcl
 set reports $::env(FLOW_REPORTS)
 set block [ord::get_db_block]
@@ -43,6 +44,13 @@ foreach net [$block getNets] {
     dict set clock_cells [[$iterm getInst] getName] 1
   }
 }
+
+# Far-sink clock buffers (ECO_FAR_CLOCK_PREFIX: their name prefix, or none)
+set far_mended {}
+if {$::env(ECO_FAR_CLOCK_PREFIX) ne "none"} {
+  set far_mended [mend_far_clock_buffers [list $::env(ECO_FAR_CLOCK_PREFIX)*]]
+}
+puts "eco: [llength $far_mended] far clock buffers moved beside the tree"
 
 # Banned cells
 # Each takes the first legal stand-in that keeps the setup and hold slack
@@ -93,17 +101,44 @@ puts "eco: $banned_swaps banned cells swapped, $layout_swaps of them to another 
 # Repair under the new capacitance
 # The moves that rebuild a net's tree stop on a routed database (RSZ-0074), so
 # setup takes threshold voltage and size only; pin swaps are left out, since
-# each sends its nets to the router again. The clock network's cells are held
-# during slew and setup repair, and freed for hold repair, which buffers data
-# pins only.
-# Hold keeps a margin (ECO_HOLD_MARGIN, ps), since flat timing across the
-# hierarchy reads hold inside a block a few ps worse than the block alone.
-foreach name [dict keys $clock_cells] {
-  [$block findInst $name] setDoNotTouch 1
-}
+# each sends its nets to the router again. Clock-network cells keep their
+# layout: one that slew repair resized goes back to its own cell in the
+# flavour that gives the best setup slack through it, and they are marked
+# dont_touch for setup repair only, because slew repair stops on the first
+# dont_touch register input that it would buffer (RSZ-3006 in a trial at the
+# top). Hold keeps a margin (ECO_HOLD_MARGIN, ps), since flat timing across
+# the hierarchy reads hold inside a block a few ps worse than the block alone.
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
 repair_design -verbose
+set restored 0
+foreach name [dict keys $clock_cells] {
+  set inst [$block findInst $name]
+  set old [lindex [dict get $before $name] 0]
+  if {[same_layout $old [[$inst getMaster] getName]]} continue
+  regsub {_ASAP7_75t_(L|R|SL)$} $old {} cell
+  set best ""
+  set best_setup -1e9
+  foreach flavour {L R SL} {
+    set candidate ${cell}_ASAP7_75t_$flavour
+    if {[$db findMaster $candidate] eq "NULL" || [flow_dont_use $candidate]} continue
+    $inst swapMaster [$db findMaster $candidate]
+    set setup [lindex [slack_through $name] 0]
+    if {$setup > $best_setup} {
+      set best $candidate
+      set best_setup $setup
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no legal flavour of $old for the clock-network cell $name"
+  }
+  $inst swapMaster [$db findMaster $best]
+  incr restored
+}
+puts "eco: $restored clock-network cells back to their own layout after slew repair"
+foreach name [dict keys $clock_cells] {
+  [$block findInst $name] setDoNotTouch 1
+}
 repair_timing -setup -sequence "vt_swap,sizeup" -skip_pin_swap -repair_tns 100 -verbose
 foreach name [dict keys $clock_cells] {
   [$block findInst $name] setDoNotTouch 0
@@ -118,6 +153,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [same_layout [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]
+      && [lrange [dict get $before $name] 1 end] eq [lrange [cell_state $inst] 1 end]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -131,9 +167,10 @@ check_placement
 global_connect
 
 # Cells by kind of change, and the nets to route again: those of new, moved or
-# relaid cells, and of cells whose pins changed nets (pin swaps). A
-# threshold-voltage swap keeps every pin shape, so its nets keep their wire
-# unless the repair's own incremental route took it.
+# relaid cells, and those that a cell's pin left or joined (a buffer inserted
+# before it, or a pin swap). A threshold-voltage swap keeps every pin shape,
+# so its nets keep their wire unless the repair's own incremental route took
+# it.
 set after_nets [connections]
 set added 0
 set relaid 0
@@ -153,7 +190,22 @@ foreach inst [$block getInsts] {
     } elseif {![same_layout $master [lindex $now 0]]} {
       incr relaid
     } elseif {[dict get $before_nets $name] ne [dict get $after_nets $name]} {
+      # Only the nets that this cell's pins left or joined, so that a register
+      # behind a new hold buffer keeps its clock net's wire
       incr rewired
+      set old_pins [dict get $before_nets $name]
+      dict for {pin net_name} [dict get $after_nets $name] {
+        set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+        if {$old_net eq $net_name} continue
+        foreach changed [list $old_net $net_name] {
+          if {$changed eq ""} continue
+          set net [$block findNet $changed]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched $changed $net
+          }
+        }
+      }
+      continue
     } else {
       if {$master ne [lindex $now 0]} {
         incr flavour_swaps
@@ -165,6 +217,15 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
+    }
+  }
+  # and the nets that its pins left, whose wire still reaches the old place
+  if {[dict exists $before_nets $name]} {
+    foreach {pin net_name} [dict get $before_nets $name] {
+      set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net_name $net
+      }
     }
   }
 }
@@ -182,7 +243,18 @@ foreach net [dict values $touched] {
 puts "eco: $added cells added, $removed removed, $relaid resized, $flavour_swaps threshold-voltage swaps,\
   $rewired with pins swapped, $moved moved; [dict size $touched] nets to route again"
 
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt -verbose
+# The router's passes against overflow are capped (ECO_GROUTE_PASSES), and
+# overflow left after them goes to the detailed route, as the top's own
+# global route left 4 edges (run top-groute-11)
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt -allow_congestion \
+  -congestion_iterations $::env(ECO_GROUTE_PASSES) -verbose
+set clock_unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL"} {
+    incr clock_unrouted
+  }
+}
+puts "eco: $clock_unrouted clock nets without wire after the global route"
 
 # The router also takes up neighbouring wires, clock trunks among them, and a
 # clock net routed again under its non-default rule (double spacing) kept
@@ -259,5 +331,6 @@ dict for {key value} $before_figures {
   dict set metrics before_$key $value
 }
 write_stage_metrics [dict merge $metrics $after_figures [dict create banned_swaps $banned_swaps \
+  far_clock_buffers_moved [llength $far_mended] \
   banned_relaid $layout_swaps cells_added $added cells_removed $removed cells_resized $relaid \
   flavour_swaps $flavour_swaps pin_swaps $rewired cells_moved $moved nets_rerouted [dict size $touched] router_violations $violations]]

@@ -158,3 +158,55 @@ proc connections {} {
   }
   return $cells
 }
+
+# Far-sink clock buffers
+# The tree stage puts a buffer beside each group of registers that were far
+# from every leaf (flow/stages/clock_sinks.tcl), on the leaf net that they hung
+# on. The long wire then runs on the buffer's input, loading the leaf: in
+# signoff-sampler-6 those inputs read 150 to 171 ps of slew at SS, the leaf's
+# other registers 70 ps (the clock slew miss at u_window_banks.held[3]), and
+# the registers behind the buffer arrive one stage late (the port skew miss at
+# u_channel_mac.part_valid, 97 ps). Each such buffer moves beside the driver
+# of the net above its leaf and takes its input from that net, so that it
+# stands where a leaf buffer would and drives the long wire itself. Only
+# buffers in a tree that no clock gate drives are moved: behind a gate, the
+# buffer's late arrival was the channel MAC accumulator's margin, which the
+# move took (-25.1 ps at SS in a first run of round 1).
+# Returns the names of the moved buffers.
+proc mend_far_clock_buffers {patterns} {
+  set block [ord::get_db_block]
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set mended {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set match 1 }
+    }
+    if {!$match || ![is_clock_buffer_cell $inst]} continue
+    set input [$inst findITerm A]
+    set leaf [$input getNet]
+    if {$leaf eq "NULL"} continue
+    set driver [clock_net_driver $leaf]
+    if {$driver eq ""} continue
+    if {![string match "port *" [clock_root $leaf]]} continue
+    set anchor [$driver getInst]
+    set from [$leaf getName]
+    if {[is_clock_buffer_cell $anchor]} {
+      set upper [[$anchor findITerm A] getNet]
+      set upper_driver [clock_net_driver $upper]
+      if {$upper ne "NULL" && $upper_driver ne ""} {
+        $input disconnect
+        $input connect $upper
+        set anchor [$upper_driver getInst]
+      }
+    }
+    lassign [$anchor getLocation] x y
+    $inst setLocation $x [expr {$y + $row_height}]
+    $inst setPlacementStatus PLACED
+    lappend mended $name
+    puts "eco: far clock buffer $name from $from to [[$input getNet] getName], beside [$anchor getName]"
+  }
+  return $mended
+}
