@@ -27,6 +27,11 @@ ECO_ROUTE_PASSES ?= 20
 # (eco/eco_procs.tcl, mend_far_clock_buffers), moved beside the tree in round 1
 ECO_FAR_CLOCK_PREFIX ?= cts_far_buf_
 
+# Thread count of every ECO session, fixed so that a run repeats exactly and
+# its stamps do not depend on the flow's own setting
+ECO_THREADS := 8
+ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
+
 ECO_SCRIPTS := eco/eco_procs.tcl flow/stages/eco_common.tcl flow/stages/stage_reports.tcl flow/stages/clock_sinks.tcl
 ECO_KIT_INPUTS := $(KIT_PLATFORM_DONE) $(KIT_UPDATE_DIR)/banned_cells.txt
 ECO_KIT_ENV = FLOW_HOME=$(CURDIR)/$(KIT_UPDATE_HOME) ECO_BANNED=$(KIT_UPDATE_DIR)/banned_cells.txt \
@@ -49,14 +54,14 @@ eco: sampler-eco-kit top-eco-kit
 define eco_stage
 build/$(1)_eco/$(2)/inputs.sha256: $(3) $(4) $(5) $(ECO_SCRIPTS) $(ECO_KIT_INPUTS) $(FLOW_COMMON) \
   flow/$(1)/design.tcl constraints/$(1).func.sdc flow-inputs
-	@flow/stamp.sh $$@ 'threads=$(FLOW_THREADS) dont_use=$$(FLOW_DONT_USE_PLACE) $(6)' $$(filter-out flow-inputs,$$^)
+	@flow/stamp.sh $$@ 'threads=$(ECO_THREADS) dont_use=$$(FLOW_DONT_USE_PLACE) $(6)' $$(filter-out flow-inputs,$$^)
 
 build/$(1)_eco/$(2)/$(1).odb: build/$(1)_eco/$(2)/inputs.sha256
 	@echo "$(1) ECO: $(2)"
 	@rm -f $$@
 	@$$(ECO_KIT_ENV) $(6) FLOW_DESIGN=$(1) FLOW_INPUT=$(3) FLOW_OUTPUT=$$@ FLOW_REPORTS=build/$(1)_eco/$(2) \
 	  FLOW_CORNERS="slow fast" FLOW_SDC=constraints/$(1).func.sdc ECO_LOG=build/$(1)_eco/$(2)/$(2).log \
-	  $(FLOW_OPENROAD) $(4) > build/$(1)_eco/$(2)/$(2).log 2>&1 \
+	  $(ECO_OPENROAD) $(4) > build/$(1)_eco/$(2)/$(2).log 2>&1 \
 	  || { rm -f $$@; tail -n 40 build/$(1)_eco/$(2)/$(2).log; exit 1; }
 endef
 
@@ -65,14 +70,14 @@ endef
 define eco_extract
 build/$(1)_eco/extract/inputs.sha256: $(2) eco/extract.tcl $(3) $(ECO_SCRIPTS) $(ECO_KIT_INPUTS) $(FLOW_COMMON) \
   flow/$(1)/design.tcl constraints/$(1).func.sdc flow-inputs
-	@flow/stamp.sh $$@ 'threads=$(FLOW_THREADS) $(4)' $$(filter-out flow-inputs,$$^)
+	@flow/stamp.sh $$@ 'threads=$(ECO_THREADS) $(4)' $$(filter-out flow-inputs,$$^)
 
 build/$(1)_eco/extract/frozen.spef: build/$(1)_eco/extract/inputs.sha256
 	@echo "$(1) ECO: extract"
 	@rm -f $$@
 	@$$(ECO_KIT_ENV) $(4) FLOW_DESIGN=$(1) FLOW_INPUT=$(2) FLOW_REPORTS=build/$(1)_eco/extract \
 	  FLOW_CORNERS="slow fast" FLOW_SDC=constraints/$(1).func.sdc \
-	  $(FLOW_OPENROAD) eco/extract.tcl > build/$(1)_eco/extract/extract.log 2>&1 \
+	  $(ECO_OPENROAD) eco/extract.tcl > build/$(1)_eco/extract/extract.log 2>&1 \
 	  || { rm -f $$@; tail -n 40 build/$(1)_eco/extract/extract.log; exit 1; }
 endef
 
@@ -105,7 +110,7 @@ $(call eco_level,dcn_sampler,$(ECO_SAMPLER_FROZEN),,)
 build/dcn_sampler_eco/views/inputs.sha256: build/dcn_sampler_eco/final/dcn_sampler.odb build/dcn_sampler_eco/final/dcn_sampler.spef \
   $(ECO_SAMPLER_FROZEN_LEF) flow/stages/views.tcl $(ECO_KIT_INPUTS) $(FLOW_COMMON) flow/dcn_sampler/design.tcl \
   constraints/dcn_sampler.func.sdc flow-inputs
-	@flow/stamp.sh $@ "threads=$(FLOW_THREADS) corners=$(BACKEND_VIEW_CORNERS)" $(filter-out flow-inputs,$^)
+	@flow/stamp.sh $@ "threads=$(ECO_THREADS) corners=$(BACKEND_VIEW_CORNERS)" $(filter-out flow-inputs,$^)
 
 $(ECO_SAMPLER_VIEWS) &: build/dcn_sampler_eco/views/inputs.sha256
 	@echo "dcn_sampler ECO: views"
@@ -114,7 +119,7 @@ $(ECO_SAMPLER_VIEWS) &: build/dcn_sampler_eco/views/inputs.sha256
 	  $(ECO_KIT_ENV) FLOW_DESIGN=dcn_sampler FLOW_INPUT=build/dcn_sampler_eco/final/dcn_sampler.odb FLOW_VIEW_CORNER=$$corner \
 	    FLOW_SPEF=build/dcn_sampler_eco/final/dcn_sampler.spef FLOW_REPORTS=build/dcn_sampler_eco/views \
 	    FLOW_SDC=constraints/dcn_sampler.func.sdc \
-	    $(FLOW_OPENROAD) flow/stages/views.tcl > build/dcn_sampler_eco/views/views_$$corner.log 2>&1 \
+	    $(ECO_OPENROAD) flow/stages/views.tcl > build/dcn_sampler_eco/views/views_$$corner.log 2>&1 \
 	    || { rm -f $(ECO_SAMPLER_VIEWS); tail -n 40 build/dcn_sampler_eco/views/views_$$corner.log; exit 1; }; \
 	done
 	@if ! diff -q $(ECO_SAMPLER_FROZEN_LEF) build/dcn_sampler_eco/views/dcn_sampler.lef > /dev/null; then \

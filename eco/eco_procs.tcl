@@ -193,7 +193,10 @@ proc mend_far_clock_buffers {patterns} {
     if {![string match "port *" [clock_root $leaf]]} continue
     set anchor [$driver getInst]
     set from [$leaf getName]
-    if {[is_clock_buffer_cell $anchor]} {
+    # A leaf that drives nothing but this buffer keeps it, since a net left
+    # with its driver alone stops the detailed router (DRT-0222, run
+    # top-kit-eco-2)
+    if {[is_clock_buffer_cell $anchor] && [llength [$leaf getITerms]] > 2} {
       set upper [[$anchor findITerm A] getNet]
       set upper_driver [clock_net_driver $upper]
       if {$upper ne "NULL" && $upper_driver ne ""} {

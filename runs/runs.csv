@@ -78,3 +78,5 @@ sampler-kit-eco-1,201b5db,dcn_sampler,eco,-16.8,-71.5,5.7,,258,6326.3,60.5,53083
 sampler-kit-eco-2,201b5db,dcn_sampler,eco,-12.8,-23.5,5.7,,0,6326.7,60.5,53083,"clock network held, no pin swaps, clock non-default rules off: 91 nets rerouted, 0 violations after 4 passes in 38 min; worst an XNOR chain into u_interpolator.sample_s6[7]"
 sampler-kit-eco-3,201b5db,dcn_sampler,eco,-13.7,-27.7,5.7,,0,6327.0,60.5,53083,"second round on sampler-kit-eco-2, registers free: repair to -12.4 ps, 25 nets rerouted, 0 violations, but -13.7 ps extracted; one round made the default"
 sampler-kit-eco-4,a6c8023,dcn_sampler,eco,-12.5,-23.3,5.7,,0,6326.7,60.5,53083,"make sampler-eco-kit end to end on the copy: 63 flavour swaps, 37 upsized, 2 hold buffers, 92 nets rerouted, 0 violations; abstract equal to the frozen one; views insertion 274.8 ps at SS; 48 min"
+sampler-kit-eco-5,3a4be1f,dcn_sampler,eco,-25.1,-120.2,-3.5,,0,6371.5,60.9,53624,"round 1 on the frozen partition (signoff-sampler-6), updated kit (-18.7 ps, -8.6 ps hold before): all 17 far-sink clock buffers moved up a level, 263 cells added, 593 nets rerouted, 0 violations; the gated ones cost the accumulator its margin, so only ungated ones move since"
+sampler-kit-eco-6,3a4be1f,dcn_sampler,eco,-11.4,-31.9,5.3,,0,6373.5,60.9,53649,"two rounds on the frozen partition (signoff-sampler-6), updated kit (-18.7 ps setup, -8.6 ps hold at FF before): 11 far-sink clock buffers moved, 288 cells added, 25 resized, 177 threshold-voltage swaps, 639 nets rerouted, 0 violations; abstract unchanged; views insertion 278.7 ps at SS; 50 min"
