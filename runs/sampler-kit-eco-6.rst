@@ -53,3 +53,8 @@ XNOR2x2 and others: each the smallest SLVT drive of its family, or an XOR
 or XNOR), so threshold-voltage swaps and sizing have little left to give.
 The sign-off
 of this database is run signoff-sampler-eco-2.
+
+Commit 1b48bfa later changed the far-buffer mend for a leaf whose only load
+is the buffer; none of this run's 11 moved buffers had such a leaf (its
+route has no DRT-0222), so the stamps of its stages were rewritten to that
+commit instead of running them again.
