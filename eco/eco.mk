@@ -15,7 +15,7 @@ ECO_SAMPLER_FROZEN_LEF ?= build/dcn_sampler/views/dcn_sampler.lef
 # partition takes two, since round 1 also moves far-sink clock buffers, whose
 # new clock arrivals the round's own repair cannot see (their nets have no
 # extracted wire in its session): round 2 repairs on the extracted result.
-ECO_ROUNDS_dcn_sampler ?= 2
+ECO_ROUNDS_dcn_sampler ?= 3
 ECO_ROUNDS_dcn_top ?= 1
 ECO_HOLD_MARGIN ?= 5
 # The incremental global route's passes against overflow: at the top each
@@ -26,6 +26,11 @@ ECO_ROUTE_PASSES ?= 20
 # Name prefix of the far-sink clock buffers that the tree stage added
 # (eco/eco_procs.tcl, mend_far_clock_buffers), moved beside the tree in round 1
 ECO_FAR_CLOCK_PREFIX ?= cts_far_buf_
+# A last round of the partition that only tunes the clock: far-sink buffers
+# to the middle of their wire, and delay buffers ahead of registers that
+# miss setup with slack to spare after them (0: no such round)
+ECO_TUNE_ROUND_dcn_sampler ?= 3
+ECO_TUNE_ROUND_dcn_top ?= 0
 
 # Thread count of every ECO session, fixed so that a run repeats exactly and
 # its stamps do not depend on the flow's own setting
@@ -87,7 +92,7 @@ endef
 eco_from = $(if $(filter 1,$(2)),$(3),build/$(1)_eco/round_$(shell expr $(2) - 1)/$(1).odb)
 eco_spef = $(if $(filter 1,$(2)),build/$(1)_eco/extract/frozen.spef,build/$(1)_eco/round_$(shell expr $(2) - 1)/eco.spef)
 define eco_round
-$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none))
+$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX)))
 build/$(1)_eco/round_$(2)/eco.spef: build/$(1)_eco/round_$(2)/$(1).odb
 endef
 

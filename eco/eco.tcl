@@ -52,6 +52,18 @@ if {$::env(ECO_FAR_CLOCK_PREFIX) ne "none"} {
 }
 puts "eco: [llength $far_mended] far clock buffers moved beside the tree"
 
+# Clock tuning round (ECO_CLOCK_TUNE: the far-sink buffers' name prefix)
+set clock_tuned 0
+if {[info exists ::env(ECO_CLOCK_TUNE)]} {
+  incr clock_tuned [llength [spread_far_clock_buffers [list $::env(ECO_CLOCK_TUNE)*] 40]]
+  incr clock_tuned [delay_capture_clocks BUFx2_ASAP7_75t_R eco_skew_ 20 25]
+  foreach inst [$block getInsts] {
+    if {[string match eco_skew_* [$inst getName]]} {
+      dict set clock_cells [$inst getName] 1
+    }
+  }
+}
+
 # Banned cells
 # Each takes the first legal stand-in that keeps the setup and hold slack
 # through the cell at zero or at the banned cell's own figure, whichever is
@@ -331,6 +343,6 @@ dict for {key value} $before_figures {
   dict set metrics before_$key $value
 }
 write_stage_metrics [dict merge $metrics $after_figures [dict create banned_swaps $banned_swaps \
-  far_clock_buffers_moved [llength $far_mended] \
+  far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned \
   banned_relaid $layout_swaps cells_added $added cells_removed $removed cells_resized $relaid \
   flavour_swaps $flavour_swaps pin_swaps $rewired cells_moved $moved nets_rerouted [dict size $touched] router_violations $violations]]

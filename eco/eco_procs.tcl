@@ -213,3 +213,111 @@ proc mend_far_clock_buffers {patterns} {
   }
   return $mended
 }
+
+# Far-sink buffers to the middle of their wire
+# Beside the tree, a far-sink buffer drives the whole long wire itself, and
+# its registers read up to 108 ps of clock slew at TT (run
+# signoff-sampler-eco-2). Halfway between its driver and its registers, each
+# half of the wire is short enough. As in mend_far_clock_buffers, only trees
+# that no clock gate drives are changed. Returns the names of the moved
+# buffers.
+proc spread_far_clock_buffers {patterns min_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spread {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set match 1 }
+    }
+    if {!$match || ![is_clock_buffer_cell $inst]} continue
+    set input [[$inst findITerm A] getNet]
+    if {![string match "port *" [clock_root $input]]} continue
+    set driver [clock_net_driver $input]
+    set output [[$inst findITerm Y] getNet]
+    if {$driver eq "" || $output eq "NULL"} continue
+    set sx 0
+    set sy 0
+    set sinks 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+      incr sinks
+    }
+    if {$sinks == 0} continue
+    set sx [expr {$sx / $sinks}]
+    set sy [expr {$sy / $sinks}]
+    lassign [$driver getAvgXY] found dx dy
+    if {abs($sx - $dx) + abs($sy - $dy) < $min_um * $dbu} continue
+    $inst setLocation [expr {($sx + $dx) / 2}] [expr {($sy + $dy) / 2}]
+    $inst setPlacementStatus PLACED
+    lappend spread $name
+    puts [format "eco: far clock buffer %s to the middle of its %.1f um wire" $name \
+      [expr {(abs($sx - $dx) + abs($sy - $dy)) / double($dbu)}]]
+  }
+  return $spread
+}
+
+# Later capture clocks for registers that miss setup
+# A register whose data arrives late but whose own output has slack to spare
+# takes its clock through a delay buffer: the path into it gains the buffer's
+# delay, and the paths out of it and its hold give it up. Registers on one
+# clock net share a buffer. Returns the number of buffers added.
+proc delay_capture_clocks {cell prefix launch_reserve hold_reserve} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set groups [dict create]
+  # Every path is read out before the timer is asked anything else, which
+  # would leave the list stale (signal 11 in a trial)
+  set misses {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  foreach miss $misses {
+    lassign $miss pin slack
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL" || $db_inst eq "" || ![[$db_inst getMaster] isSequential]} continue
+    set need [expr {-$slack}]
+    set launch 1e9
+    foreach output [get_pins -of_objects $inst -filter "direction==output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack]} { set launch [expr {min($launch, $slack)}] }
+    }
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold]} continue
+    if {$launch < $need + $launch_reserve || $hold < $need + $hold_reserve} {
+      puts [format "eco: %s misses %.1f ps, left alone (%.1f ps after it, %.1f ps hold)" $name $need $launch $hold]
+      continue
+    }
+    set clock [$db_inst findITerm CLK]
+    dict lappend groups [[$clock getNet] getName] $clock
+  }
+  set added 0
+  dict for {net_name clocks} $groups {
+    set net [$block findNet $net_name]
+    set buffer [odb::dbInst_create $block $master ${prefix}buf_$added]
+    set delayed [odb::dbNet_create $block ${prefix}net_$added]
+    $delayed setSigType CLOCK
+    set sx 0
+    set sy 0
+    foreach clock $clocks {
+      lassign [$clock getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+      $clock disconnect
+      $clock connect $delayed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation [expr {$sx / [llength $clocks]}] [expr {$sy / [llength $clocks]}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: ${prefix}buf_$added delays the clock of [llength $clocks] registers on $net_name"
+    incr added
+  }
+  return $added
+}
