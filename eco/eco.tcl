@@ -125,6 +125,7 @@ global_route -start_incremental
 repair_design -verbose
 set restored 0
 foreach name [dict keys $clock_cells] {
+  if {![dict exists $before $name]} continue
   set inst [$block findInst $name]
   set old [lindex [dict get $before $name] 0]
   if {[same_layout $old [[$inst getMaster] getName]]} continue
