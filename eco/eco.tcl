@@ -52,17 +52,6 @@ if {$::env(ECO_FAR_CLOCK_PREFIX) ne "none"} {
 }
 puts "eco: [llength $far_mended] far clock buffers moved beside the tree"
 
-# Clock tuning round (ECO_CLOCK_TUNE: the far-sink buffers' name prefix)
-set clock_tuned 0
-if {[info exists ::env(ECO_CLOCK_TUNE)]} {
-  incr clock_tuned [llength [spread_far_clock_buffers [list $::env(ECO_CLOCK_TUNE)*] 40]]
-  incr clock_tuned [delay_capture_clocks BUFx2_ASAP7_75t_R eco_skew_ 20 25]
-  foreach inst [$block getInsts] {
-    if {[string match eco_skew_* [$inst getName]]} {
-      dict set clock_cells [$inst getName] 1
-    }
-  }
-}
 
 # Banned cells
 # Each takes the first legal stand-in that keeps the setup and hold slack
@@ -122,6 +111,21 @@ puts "eco: $banned_swaps banned cells swapped, $layout_swaps of them to another 
 # the hierarchy reads hold inside a block a few ps worse than the block alone.
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
+
+# Clock tuning round (ECO_CLOCK_TUNE: the far-sink buffers' name prefix)
+# Made once the router's incremental mode has started, so that it routes
+# every net that the tuning changed: made before it, 4 of them were left
+# without guides and without wire (round 3 of a trial).
+set clock_tuned 0
+if {[info exists ::env(ECO_CLOCK_TUNE)]} {
+  incr clock_tuned [llength [spread_far_clock_buffers [list $::env(ECO_CLOCK_TUNE)*] 40]]
+  incr clock_tuned [delay_capture_clocks BUFx2_ASAP7_75t_R eco_skew_ 20 25]
+  foreach inst [$block getInsts] {
+    if {[string match eco_skew_* [$inst getName]]} {
+      dict set clock_cells [$inst getName] 1
+    }
+  }
+}
 repair_design -verbose
 set restored 0
 foreach name [dict keys $clock_cells] {
@@ -328,6 +332,7 @@ set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     incr unrouted
+    puts "eco: [$net getName] has no wire"
   }
 }
 if {$unrouted > 0} {
