@@ -83,3 +83,5 @@ sampler-kit-eco-6,3a4be1f,dcn_sampler,eco,-11.4,-31.9,5.3,,0,6373.5,60.9,53649,"
 top-kit-eco-2,3a4be1f,dcn_top,eco,-257.9,-68733.4,-34.5,,,,,48838,"round 1 on top-route-5 with the partition views of sampler-kit-eco-6, updated kit: figures before the round; 7 far clock buffers moved, 1174 cells added, 2826 nets to route; detailed route refused with DRT-0222 on two cfg_clk leaves left with their driver alone"
 signoff-top-3,3a4be1f,dcn_top,signoff,-196.4,-42170,-50.0,,0,6536.4,,48838,"whole run, both modes, SS TT FF, on top-route-5: SIGNOFF FAIL, 23 pass; rtl and M4 rows cleared (removed); open setup, hold, clock slew 100.2 ps, port skew 54.2 ps; data slew 513 pins and 2 capacitance pins; levels (partition FAIL) and record fail; IR passes; 296.8 mW"
 sampler-kit-eco-7,af765dd,dcn_sampler,eco,-7.1,-15.0,-0.9,,0,6373.9,60.9,53654,"round 3 (clock tuning) on sampler-kit-eco-6: 9 far-sink buffers to the middle of their wire, 5 delay buffers ahead of 6 interpolator registers, 21 nets rerouted, 0 violations; left sample_s6[6] -5.5 ps and a new tap_decode miss from the spread (-7.1 ps, hold -0.9 ps)"
+signoff-sampler-eco-3,af765dd,dcn_sampler,signoff,-7.1,-15.0,-0.9,,0,6373.9,,53654,"dcn_sampler_eco.toml on sampler-kit-eco-7, updated kit, --record: SIGNOFF FAIL, 28 pass, only slack fails (setup -7.1 ps on 5, hold -0.9 ps at FF on 2); clocks and frozen pass; 58.5 mW"
+signoff-sampler-eco-2,3a4be1f,dcn_sampler,signoff,-11.4,-31.9,5.3,,0,6373.5,,53649,"dcn_sampler_eco.toml on sampler-kit-eco-6: SIGNOFF FAIL, 27 pass; slack (setup -11.4 ps), clocks (slew 108.22 ps on 7 pins behind the far buffers moved up a level) and record (no figures yet) fail; port skew, hold and frozen pass"
