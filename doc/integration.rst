@@ -84,21 +84,27 @@ four partition clock pins as sinks with the partition's own insertion. The
 ``cfg_clk`` tree is built to the insertion of the top's ``clk`` registers.
 The port budgets count from the mean clock arrival at the registers, so the
 chip sees the block's insertion as the offset between its clock pin and the
-ports' timing. Figures of the current databases:
+ports' timing. Figures of the current databases, from the views that
+``make handoff`` writes (mean clock arrival at the registers, each corner in
+a session of its own):
 
-=======================================  ============  ============  ===================================
-figure                                   SS            FF            run
-=======================================  ============  ============  ===================================
-top, mean ``clk`` insertion              675.9 ps      417.5 ps      top-route-3
-partition, mean insertion at its pin     269.3 ps      166.6 ps      sampler-route-6 (views, TT 204.1 ps)
-top, port register skew (limit 45.5 ps)  154.4 ps      119.0 ps      signoff-top-2, open
-partition, port register skew            26.3 ps                     signoff-sampler-5
-=======================================  ============  ============  ===================================
+=========================================  ========  ========  ========  =========================================
+figure                                     SS        TT        FF        run
+=========================================  ========  ========  ========  =========================================
+top, mean ``clk`` insertion (frozen)       686.5 ps  523.0 ps  430.7 ps  hand-off views of top-route-5
+top, mean ``cfg_clk`` insertion (frozen)   758.6 ps  573.1 ps  468.5 ps  hand-off views of top-route-5
+partition, mean insertion (frozen)         273.2 ps  207.2 ps  168.9 ps  views of sampler-route-7
+partition, mean insertion (ECO)            277.3 ps  211.2 ps  172.1 ps  views of sampler-kit-eco-7
+top, port register skew (limit 45.5 ps)    54.2 ps   55.6 ps   54.6 ps   signoff-top-3, open
+partition, port register skew (frozen)     97.0 ps   84.0 ps   75.7 ps   signoff-sampler-6, open
+=========================================  ========  ========  ========  =========================================
 
-The skew of the top's port registers is over its limit (5% of the period),
-because a branch of the main tree that repair split with long-wire buffers
-reaches the weight store's port registers late. It is listed in
-``signoff/pending`` as open.
+The top's port registers miss the skew limit (5% of the period) on two
+registers of the output buffer, ``tail_valid`` the worst, and the frozen
+partition's on ``part_valid``, which the tree stage had hung behind a buffer
+one level below the other leaves. The kit-update ECO moves such buffers up a
+level and halfway along their wire. Both misses are listed in
+``signoff/pending``.
 
 Resets
 ------
@@ -218,15 +224,15 @@ sustained workload.
 ==============================  ==========  ========  =====================================
 figure                          limit       measured  run
 ==============================  ==========  ========  =====================================
-partition drop                  1.0%        0.30%     signoff-sampler-5
-top drop, VDD                   2.0%        3.01%     signoff-top-2, open
-top drop, VSS                   2.0%        2.10%     signoff-top-2, open
-both levels added               3%          3.31%     check-ir-sum on signoff-top-1, open
-partition power, workload, TT               57.9 mW   signoff-sampler-5
+partition drop                  1.0%        0.23%     signoff-sampler-6
+top drop, worst rail            2.0%        1.67%     signoff-top-3 (11.7 mV)
+both levels added               3%          IR_SUM    check-ir-sum on signoff-top-3 and signoff-sampler-6
+partition power, workload, TT               58.1 mW   signoff-sampler-6
+top power, workload, TT                     296.8 mW  signoff-top-3
 ==============================  ==========  ========  =====================================
 
-The top's worst drop is at the offset buffer's register file on the west
-edge, whose supply connection is still open.
+The top's drop fell from 3.01% to 1.67% when its M8 and M9 straps were
+widened to 1.8 um every 6 um a rail and fed from the bump map above.
 
 Scan
 ----

@@ -15,7 +15,8 @@ ECO_SAMPLER_FROZEN_LEF ?= build/dcn_sampler/views/dcn_sampler.lef
 # partition takes two, since round 1 also moves far-sink clock buffers, whose
 # new clock arrivals the round's own repair cannot see (their nets have no
 # extracted wire in its session): round 2 repairs on the extracted result.
-ECO_ROUNDS_dcn_sampler ?= 3
+# Round 3 tunes the clock (below), and round 4 repairs on its extracted wire.
+ECO_ROUNDS_dcn_sampler ?= 4
 ECO_ROUNDS_dcn_top ?= 1
 ECO_HOLD_MARGIN ?= 5
 # The incremental global route's passes against overflow: at the top each
