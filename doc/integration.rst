@@ -226,7 +226,7 @@ figure                          limit       measured  run
 ==============================  ==========  ========  =====================================
 partition drop                  1.0%        0.23%     signoff-sampler-6
 top drop, worst rail            2.0%        1.67%     signoff-top-3 (11.7 mV)
-both levels added               3%          IR_SUM    check-ir-sum on signoff-top-3 and signoff-sampler-6
+both levels added               3%          1.91%     check-ir-sum in run own-checks-1
 partition power, workload, TT               58.1 mW   signoff-sampler-6
 top power, workload, TT                     296.8 mW  signoff-top-3
 ==============================  ==========  ========  =====================================
@@ -240,10 +240,10 @@ Scan
 The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain
 ``i`` runs through the top's own segment ``i`` and then through chain ``i``
 of partitions 0, 1, 2 and 3. Lockup latches (DLLx1) stand wherever a chain
-crosses a level or a clock, 36 in all. The lengths below are those of the
-scan stitch that run top-route-3 was built on, and every chain of that
-build's final netlists shifted a pattern with no wrong bit (check-scan-shift
-on signoff-top-1):
+crosses a level or a clock, 36 in all. Each ``scan_out`` port is gated
+with ``scan_mode``, so it stays low in functional use. The lengths below are
+those of the final netlists of run top-route-5, whose every chain shifted a
+pattern with no wrong bit (check-scan-shift in run own-checks-1):
 
 =====  ==========  ====================  =====  ============
 chain  top flops   partition flops (4x)  flops  returns
@@ -294,3 +294,28 @@ moves no macro, pin or partition boundary, and it stops if one has moved. Its
 sign-off configurations (``signoff/dcn_sampler_eco.toml`` and
 ``signoff/dcn_top_eco.toml``) hold it to the same locked limits on the
 updated kit.
+
+The partition takes four rounds (run sampler-kit-eco-8). Round 1 moves the
+far-sink clock buffers of its ungated register tree up a level and repairs,
+round 2 repairs on round 1's extracted wire, round 3 moves those buffers to
+the middle of their wire and gives six interpolator registers a later clock
+through delay buffers, and round 4 repairs again. On the updated kit:
+
+=====================================  =====================  =====================
+partition, updated kit                 frozen database        after the ECO
+=====================================  =====================  =====================
+setup WNS, SS                          -18.7 ps               -5.4 ps, 4 endpoints
+hold WNS, FF                           -8.6 ps                +4.9 ps
+clock slew at TT, port skew            not run                pass (ECO_SIGNOFF_RUN)
+banned cells                           0                      0
+cells changed                                                 309 added, 25 resized,
+                                                              178 flavour swaps
+=====================================  =====================  =====================
+
+Its views differ from the frozen ones in timing only (mean insertion 277.5
+ps at SS against 273.2 ps), and its abstract is the frozen one, byte for
+byte. The top's ECO has no final database yet: its detailed route stopped
+on pins without access points (run top-kit-eco-3). Until it has one, and
+until a database of each level signs off, ``make handoff HANDOFF_FROM=frozen``
+gives the frozen views, and the updated kit's timing of the top is not
+known beyond the repair's own estimate (-139.0 ps at SS).

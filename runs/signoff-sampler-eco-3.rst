@@ -14,20 +14,20 @@ kit's Liberty and extraction rules. About 36 minutes.
     PASS  frozen       5 of 5 items passed
     PASS  clocks       10 of 10 items passed
 
-==============================  ==================  ==================  ==================
-figure                          frozen, installed   ECO round 2         ECO round 3
-                                (signoff-sampler-6) (signoff-sampler-   (this run)
-                                                    eco-2)
-==============================  ==================  ==================  ==================
-verdict                         FAIL, 26 pass       FAIL, 27 pass       FAIL, 28 pass
-setup WNS, SS                   -9.8 ps, 11         -11.4 ps, 9         -7.1 ps, 5
-hold WNS, FF                    -1.8 ps, 3          met                 -0.9 ps, 2
-clock slew, TT                  60.43 ps, 1 pin     108.22 ps, 7 pins   met
-port skew, SS                   97.0 ps, 1 reg      met                 met
-frozen check                                        pass                pass
-banned cells                    0                   0                   0
-power, workload, TT             58.1 mW                                 58.5 mW
-==============================  ==================  ==================  ==================
+======================  =====================  =====================  =====================
+figure                  frozen, installed kit  ECO round 2            ECO round 3
+                        (signoff-sampler-6)    (signoff-sampler-      (this run)
+                                               eco-2)
+======================  =====================  =====================  =====================
+verdict                 FAIL, 26 pass          FAIL, 27 pass          FAIL, 28 pass
+setup WNS, SS           -9.8 ps, 11            -11.4 ps, 9            -7.1 ps, 5
+hold WNS, FF            -1.8 ps, 3             met                    -0.9 ps, 2
+clock slew, TT          60.43 ps, 1 pin        108.22 ps, 7 pins      met
+port skew, SS           97.0 ps, 1 register    met                    met
+frozen check                                   pass                   pass
+banned cells            0                      0                      0
+power, workload, TT     58.1 mW                                       58.5 mW
+======================  =====================  =====================  =====================
 
 Clocks pass for the first time on this partition: the far-sink buffers sit
 one level up and halfway along their wire. The frozen check passes with
