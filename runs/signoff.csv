@@ -30,12 +30,12 @@ dcn_top,cell_area_um2,6453.62
 dcn_top,core_area_um2,102146
 dcn_top,die_area_um2,103648
 dcn_top,excepted_endpoints,42
-dcn_top,exceptions,7
-dcn_top,hold_slack_ns,-0.122713
+dcn_top,exceptions,8
+dcn_top,hold_slack_ns,-0.050049
 dcn_top,max_delays_ns,0.909
 dcn_top,period_ns,0.909
 dcn_top,power_mw,294.163
-dcn_top,setup_slack_ns,-0.208187
+dcn_top,setup_slack_ns,-0.196355
 dcn_top,synth_cells,37865
 dcn_top,timed_endpoints,25344
 dcn_top,wire_length_um,715327
