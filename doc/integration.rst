@@ -306,7 +306,7 @@ partition, updated kit                 frozen database        after the ECO
 =====================================  =====================  =====================
 setup WNS, SS                          -18.7 ps               -5.4 ps, 4 endpoints
 hold WNS, FF                           -8.6 ps                +4.9 ps
-clock slew at TT, port skew            not run                pass (ECO_SIGNOFF_RUN)
+clock slew at TT, port skew            not run                pass (signoff-sampler-eco-4)
 banned cells                           0                      0
 cells changed                                                 309 added, 25 resized,
                                                               178 flavour swaps

@@ -13,18 +13,18 @@ dcn_sampler,synth_cells,42484
 dcn_sampler,timed_endpoints,12700
 dcn_sampler,wire_length_um,237714
 dcn_sampler_eco,bench_cycles_per_position,109.65
-dcn_sampler_eco,cell_area_um2,6373.88
+dcn_sampler_eco,cell_area_um2,6375.05
 dcn_sampler_eco,core_area_um2,15181.9
 dcn_sampler_eco,die_area_um2,15362.7
 dcn_sampler_eco,excepted_endpoints,0
 dcn_sampler_eco,exceptions,2
-dcn_sampler_eco,hold_slack_ns,-0.000939
+dcn_sampler_eco,hold_slack_ns,0.004893
 dcn_sampler_eco,period_ns,0.909
-dcn_sampler_eco,power_mw,58.5361
-dcn_sampler_eco,setup_slack_ns,-0.007062
+dcn_sampler_eco,power_mw,58.5401
+dcn_sampler_eco,setup_slack_ns,-0.005448
 dcn_sampler_eco,synth_cells,42484
 dcn_sampler_eco,timed_endpoints,12700
-dcn_sampler_eco,wire_length_um,238208
+dcn_sampler_eco,wire_length_um,238290
 dcn_top,bench_cycles_per_position,109.65
 dcn_top,cell_area_um2,6453.62
 dcn_top,core_area_um2,102146
