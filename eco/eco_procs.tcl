@@ -159,6 +159,20 @@ proc connections {} {
   return $cells
 }
 
+# Clock buffers whose names match one of the patterns
+proc matching_clock_buffers {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]] && [is_clock_buffer_cell $inst]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # Far-sink clock buffers
 # The tree stage puts a buffer beside each group of registers that were far
 # from every leaf (flow/stages/clock_sinks.tcl), on the leaf net that they hung
@@ -178,13 +192,8 @@ proc mend_far_clock_buffers {patterns} {
   set row_height [[lindex [$block getRows] 0] getSite]
   set row_height [$row_height getHeight]
   set mended {}
-  foreach inst [$block getInsts] {
+  foreach inst [matching_clock_buffers $patterns] {
     set name [$inst getName]
-    set match 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { set match 1 }
-    }
-    if {!$match || ![is_clock_buffer_cell $inst]} continue
     set input [$inst findITerm A]
     set leaf [$input getNet]
     if {$leaf eq "NULL"} continue
@@ -225,13 +234,8 @@ proc spread_far_clock_buffers {patterns min_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set spread {}
-  foreach inst [$block getInsts] {
+  foreach inst [matching_clock_buffers $patterns] {
     set name [$inst getName]
-    set match 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { set match 1 }
-    }
-    if {!$match || ![is_clock_buffer_cell $inst]} continue
     set input [[$inst findITerm A] getNet]
     if {![string match "port *" [clock_root $input]]} continue
     set driver [clock_net_driver $input]
