@@ -54,7 +54,10 @@ or XNOR), so threshold-voltage swaps and sizing have little left to give.
 The sign-off
 of this database is run signoff-sampler-eco-2.
 
-Commit 1b48bfa later changed the far-buffer mend for a leaf whose only load
-is the buffer; none of this run's 11 moved buffers had such a leaf (its
-route has no DRT-0222), so the stamps of its stages were rewritten to that
-commit instead of running them again.
+Later commits changed the ECO scripts in ways that do not act on this run's
+rounds: 1b48bfa (a leaf whose only load is the far buffer keeps it; none of
+the 11 moved here had such a leaf, and the route has no DRT-0222), 894f9f5,
+66dea1b and af765dd (the clock tuning, which runs only in round 3), and
+48cd2c3 (one procedure picks the far buffers, and picks the same 11). The
+stamps of this run's stages, and later those of rounds 3 and 4 for 48cd2c3,
+were rewritten to those commits instead of running the stages again.
