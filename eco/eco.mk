@@ -9,15 +9,18 @@ ECO_SAMPLER_FROZEN_LEF ?= build/dcn_sampler/views/dcn_sampler.lef
 
 # Repair rounds on each level. Each round reroutes what it touched and is
 # timed on its own extracted wire, because a net whose pins change loses its
-# extracted parasitics in the session that changes it. One round is the
-# default at the top: a second on the partition found -12.8 ps, repaired to
-# -12.4 ps and read -13.7 ps once routed again (run sampler-kit-eco-3). The
-# partition takes two, since round 1 also moves far-sink clock buffers, whose
-# new clock arrivals the round's own repair cannot see (their nets have no
-# extracted wire in its session): round 2 repairs on the extracted result.
-# Round 3 tunes the clock (below), and round 4 repairs on its extracted wire.
+# extracted parasitics in the session that changes it. A second plain repair
+# round on the partition found -12.8 ps, repaired to -12.4 ps and read
+# -13.7 ps once routed again (run sampler-kit-eco-3). The partition takes two,
+# since round 1 also moves far-sink clock buffers, whose new clock arrivals
+# the round's own repair cannot see (their nets have no extracted wire in its
+# session): round 2 repairs on the extracted result. Round 3 tunes the clock
+# (below), and round 4 repairs on its extracted wire. The top's round 1
+# repairs; its round 2 tunes the clock and the paths (below) on round 1's
+# extracted wire, since round 1 left misses that no repair move reaches
+# (run signoff-top-eco-1).
 ECO_ROUNDS_dcn_sampler ?= 4
-ECO_ROUNDS_dcn_top ?= 1
+ECO_ROUNDS_dcn_top ?= 2
 ECO_HOLD_MARGIN ?= 5
 # The incremental global route's passes against overflow: at the top each
 # pass took about 9 min over the 5,327 nets that the round changed, and 8 had
@@ -31,7 +34,11 @@ ECO_FAR_CLOCK_PREFIX ?= cts_far_buf_
 # to the middle of their wire, and delay buffers ahead of registers that
 # miss setup with slack to spare after them (0: no such round)
 ECO_TUNE_ROUND_dcn_sampler ?= 3
-ECO_TUNE_ROUND_dcn_top ?= 0
+ECO_TUNE_ROUND_dcn_top ?= 2
+# The round in which inputs on failing paths move past hold buffers that
+# another branch of their net needed (eco/eco_tune.tcl), or none
+ECO_HOLD_BYPASS_ROUND_dcn_sampler ?= none
+ECO_HOLD_BYPASS_ROUND_dcn_top ?= 2
 # Levels whose rounds route every net again on the global route's guides
 # (eco/eco.tcl): the top, where a route of the changed nets alone stopped with
 # DRT-1231 at pins of untouched registers (run top-kit-eco-3)
@@ -98,7 +105,7 @@ endef
 eco_from = $(if $(filter 1,$(2)),$(3),build/$(1)_eco/round_$(shell expr $(2) - 1)/$(1).odb)
 eco_spef = $(if $(filter 1,$(2)),build/$(1)_eco/extract/frozen.spef,build/$(1)_eco/round_$(shell expr $(2) - 1)/eco.spef)
 define eco_round
-$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX))$(if $(filter 1,$(ECO_REROUTE_ALL_$(1))), ECO_REROUTE_ALL=1))
+$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) eco/eco_tune.tcl $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX))$(if $(filter 1,$(ECO_REROUTE_ALL_$(1))), ECO_REROUTE_ALL=1)$(if $(filter $(2),$(ECO_HOLD_BYPASS_ROUND_$(1))), ECO_HOLD_BYPASS=1))
 build/$(1)_eco/round_$(2)/eco.spef: build/$(1)_eco/round_$(2)/$(1).odb
 endef
 

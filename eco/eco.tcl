@@ -112,6 +112,16 @@ puts "eco: $banned_swaps banned cells swapped, $layout_swaps of them to another 
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
 
+# Hold-buffer bypass (ECO_HOLD_BYPASS, eco/eco_tune.tcl): inputs on failing
+# paths moved past hold buffers that another branch of their net needed. Like
+# the clock tuning, made once the router's incremental mode has started.
+set hold_bypassed 0
+if {[info exists ::env(ECO_HOLD_BYPASS)]} {
+  source eco/eco_tune.tcl
+  set hold_bypassed [bypass_hold_buffers [expr {$::env(ECO_HOLD_MARGIN) + 20}] 1000]
+  puts "eco: $hold_bypassed inputs moved past hold buffers"
+}
+
 # Clock tuning round (ECO_CLOCK_TUNE: the far-sink buffers' name prefix)
 # Made once the router's incremental mode has started, so that it routes
 # every net that the tuning changed: made before it, 4 of them were left
@@ -162,6 +172,9 @@ foreach name [dict keys $clock_cells] {
 }
 if {[worst_slack min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+if {$hold_bypassed > 0} {
+  puts "eco: [drop_bypassed_buffers] buffers that drove nothing removed"
 }
 
 # Legalisation of new cells and of cells whose layout changed, every other
@@ -368,6 +381,6 @@ dict for {key value} $before_figures {
   dict set metrics before_$key $value
 }
 write_stage_metrics [dict merge $metrics $after_figures [dict create banned_swaps $banned_swaps \
-  far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned \
+  far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned hold_buffers_bypassed $hold_bypassed \
   banned_relaid $layout_swaps cells_added $added cells_removed $removed cells_resized $relaid \
   flavour_swaps $flavour_swaps pin_swaps $rewired cells_moved $moved nets_rerouted [expr {$reroute_all ? $unwired : [dict size $touched]}] router_violations $violations]]

@@ -1,0 +1,171 @@
+# Hold buffers bypassed on failing paths, for an ECO round at the top, sourced
+# by eco/eco.tcl when the round sets ECO_HOLD_BYPASS.
+#
+# The moves are judged in the round's own session, where a net whose pins
+# change has lost its extracted wire: its delay reads low. That makes the
+# hold checks here strict (less delay, less hold slack) and the setup gains
+# generous; the round's extraction after routing gives the real figures.
+
+# The net that drives a cell's input, and the cell that drives that net
+proc tune_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A non-inverting single-input buffer
+proc tune_is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Buffers left driving nothing after an input moved, removed up the chain from
+# the net that it left, since a net with only its driver stops the detailed
+# router (DRT-0222, run top-kit-eco-2). They are removed after the round's
+# repair: removed at once, the timer's worst slack read -1,430 ps where its
+# path reports read -134 ps (a trial on round 1 of the top). Returns the
+# number removed.
+proc tune_drop_dead_buffers {net} {
+  set removed 0
+  while {$net ne "NULL"} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} break
+    set driver [tune_driver $net]
+    if {$driver eq "" || ![tune_is_buffer $driver]} break
+    set upper [[$driver findITerm A] getNet]
+    puts "eco: [$driver getName] drives nothing now, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $upper
+  }
+  return $removed
+}
+
+# Worst hold slack over a cell's inputs other than its clock
+proc tune_hold_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} continue
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Worst setup slack over a cell's outputs
+proc tune_launch_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Hold buffers bypassed on paths that miss setup
+# Hold repair puts its buffers at the driver of a net, so a branch with hold
+# slack to spare can sit behind buffers that another branch needed: the core
+# reset reached the partitions' reset pins, with 250 to 390 ps of hold slack,
+# through four hold buffers and 290 ps at SS (run signoff-top-eco-1). For each
+# cell input on a failing path whose driver chain (buffers only) holds a
+# buffer named hold*, the input is moved to the chain's nets, the furthest
+# first, and stays on the first one that leaves the worst hold slack through
+# it at least the margin and gains setup slack there. Returns the number of
+# inputs moved.
+set ::tune_left {}
+proc bypass_hold_buffers {margin limit} {
+  set block [ord::get_db_block]
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_full_name [get_property $point pin]]
+    }
+    lappend paths $pins
+  }
+  set done [dict create]
+  set moved 0
+  foreach pins $paths {
+    foreach pin_name $pins {
+      if {[dict exists $done $pin_name]} continue
+      dict set done $pin_name 1
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set inst [$iterm getInst]
+      if {[string match hold* [$inst getName]]} continue
+      set own [$iterm getNet]
+      if {$own eq "NULL" || [$own getSigType] eq "CLOCK"} continue
+      # The nets up the buffer chain, nearest first, each with whether a hold
+      # buffer lies between it and the input
+      set upstream {}
+      set net $own
+      set behind_hold 0
+      for {set step 0} {$step < 12} {incr step} {
+        set driver [tune_driver $net]
+        if {$driver eq "" || ![tune_is_buffer $driver]} break
+        if {[string match hold* [$driver getName]]} {
+          set behind_hold 1
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} break
+        lappend upstream [list $net $behind_hold]
+      }
+      set candidates {}
+      foreach entry [lreverse $upstream] {
+        if {[lindex $entry 1]} {
+          lappend candidates [lindex $entry 0]
+        }
+      }
+      if {[llength $candidates] == 0} continue
+      set setup_before [get_property $pin slack_max]
+      set chosen ""
+      foreach candidate $candidates {
+        $iterm disconnect
+        $iterm connect $candidate
+        set pin [get_pins $pin_name]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {[string is double -strict $hold] && $hold >= $margin && $setup > $setup_before} {
+          set chosen $candidate
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        $iterm disconnect
+        $iterm connect $own
+        continue
+      }
+      incr moved
+      puts [format "eco: %s from %s to %s, past hold buffers: %.1f to %.1f ps setup, %.1f ps hold" \
+        $pin_name [$own getName] [$chosen getName] $setup_before $setup $hold]
+      lappend ::tune_left [$own getName]
+    }
+  }
+  return $moved
+}
+
+# The buffers that the moved inputs left driving nothing
+proc drop_bypassed_buffers {} {
+  set removed 0
+  foreach name $::tune_left {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      incr removed [tune_drop_dead_buffers $net]
+    }
+  }
+  return $removed
+}
