@@ -116,8 +116,10 @@ global_route -start_incremental
 # paths moved past hold buffers that another branch of their net needed. Like
 # the clock tuning, made once the router's incremental mode has started.
 set hold_bypassed 0
-if {[info exists ::env(ECO_HOLD_BYPASS)]} {
+if {[info exists ::env(ECO_HOLD_BYPASS)] || [info exists ::env(ECO_WIRE_REPEAT)]} {
   source eco/eco_tune.tcl
+}
+if {[info exists ::env(ECO_HOLD_BYPASS)]} {
   set hold_bypassed [bypass_hold_buffers [expr {$::env(ECO_HOLD_MARGIN) + 20}] 1000]
   puts "eco: $hold_bypassed inputs moved past hold buffers"
 }
@@ -135,6 +137,13 @@ if {[info exists ::env(ECO_CLOCK_TUNE)]} {
       dict set clock_cells [$inst getName] 1
     }
   }
+}
+# Repeaters halfway along long wires of failing paths (ECO_WIRE_REPEAT: the
+# least wire delay in ps, eco/eco_tune.tcl), ahead of repair, which sizes them
+set repeaters 0
+if {[info exists ::env(ECO_WIRE_REPEAT)]} {
+  set repeaters [insert_wire_repeaters BUFx6f_ASAP7_75t_SL $::env(ECO_WIRE_REPEAT) 1000]
+  puts "eco: $repeaters repeaters on long wires"
 }
 repair_design -verbose
 set restored 0
@@ -381,6 +390,6 @@ dict for {key value} $before_figures {
   dict set metrics before_$key $value
 }
 write_stage_metrics [dict merge $metrics $after_figures [dict create banned_swaps $banned_swaps \
-  far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned hold_buffers_bypassed $hold_bypassed \
+  far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned hold_buffers_bypassed $hold_bypassed wire_repeaters $repeaters \
   banned_relaid $layout_swaps cells_added $added cells_removed $removed cells_resized $relaid \
   flavour_swaps $flavour_swaps pin_swaps $rewired cells_moved $moved nets_rerouted [expr {$reroute_all ? $unwired : [dict size $touched]}] router_violations $violations]]

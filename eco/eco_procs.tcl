@@ -298,7 +298,9 @@ proc delay_capture_clocks {cell prefix launch_reserve hold_reserve} {
       puts [format "eco: %s misses %.1f ps, left alone (%.1f ps after it, %.1f ps hold)" $name $need $launch $hold]
       continue
     }
+    # A macro's clock pin has another name: only registers are delayed
     set clock [$db_inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     dict lappend groups [[$clock getNet] getName] $clock
   }
   set added 0

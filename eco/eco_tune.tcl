@@ -169,3 +169,51 @@ proc drop_bypassed_buffers {} {
   }
   return $removed
 }
+
+# Repeaters at the middle of long wires on failing paths
+# Placement buffers were sized for the placement estimate and drive routed
+# wire of up to 37 fF: on the weight store's read paths 215 to 276 ps of each
+# path was wire (a session probe on round 1 of the top), 94 ps on one net.
+# The resizer's own buffering stops on a routed database (RSZ-0074), so each
+# wire of a failing path that takes at least min_wire_ps from its driver to
+# the path's load pin gets a buffer halfway, driving that load pin alone.
+# Returns the number of buffers added.
+proc insert_wire_repeaters {cell min_wire_ps limit} {
+  set wires {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
+    set previous ""
+    set previous_arrival 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input"
+          && [get_property $previous direction] eq "output"} {
+        lappend wires [list [get_full_name $previous] [get_full_name $pin] [expr {$arrival - $previous_arrival}]]
+      }
+      set previous $pin
+      set previous_arrival $arrival
+    }
+  }
+  set done [dict create]
+  set added 0
+  foreach wire [lsort -real -decreasing -index 2 $wires] {
+    lassign $wire driver_name load_name delay
+    if {$delay < $min_wire_ps} break
+    if {[dict exists $done $load_name] || [dict exists $done $driver_name]} continue
+    dict set done $load_name 1
+    set driver [sta::sta_to_db_pin [get_pins $driver_name]]
+    set load [sta::sta_to_db_pin [get_pins $load_name]]
+    if {$driver eq "NULL" || $load eq "NULL" || $driver eq "" || $load eq ""} continue
+    if {[[$load getNet] getSigType] eq "CLOCK"} continue
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$load getAvgXY] found lx ly
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {($dx + $lx) / 2.0 / $dbu}]
+    set y [expr {($dy + $ly) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $load_name] -location [list $x $y] \
+      -buffer_name eco_repeat_$added -net_name eco_repeat_net_$added
+    puts [format "eco: repeater eco_repeat_%d halfway from %s to %s (%.1f ps of wire)" $added $driver_name $load_name $delay]
+    incr added
+  }
+  return $added
+}
