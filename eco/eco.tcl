@@ -116,7 +116,7 @@ global_route -start_incremental
 # paths moved past hold buffers that another branch of their net needed. Like
 # the clock tuning, made once the router's incremental mode has started.
 set hold_bypassed 0
-if {[info exists ::env(ECO_HOLD_BYPASS)] || [info exists ::env(ECO_WIRE_REPEAT)]} {
+if {[info exists ::env(ECO_HOLD_BYPASS)] || [info exists ::env(ECO_WIRE_REPEAT)] || [info exists ::env(ECO_PULL)]} {
   source eco/eco_tune.tcl
 }
 if {[info exists ::env(ECO_HOLD_BYPASS)]} {
@@ -138,6 +138,16 @@ if {[info exists ::env(ECO_CLOCK_TUNE)]} {
     }
   }
 }
+# Capture registers of failing paths pulled toward their data input's driver
+# and given their strongest drive (ECO_PULL: the fraction of the way,
+# eco/eco_tune.tcl). The clock-network cells' return to their own layout
+# after slew repair (below) passes them by.
+set pulled {}
+if {[info exists ::env(ECO_PULL)]} {
+  set pulled [pull_capture_registers $::env(ECO_PULL) 4 20]
+  puts "eco: [llength $pulled] registers pulled toward their input's driver"
+}
+
 # Repeaters halfway along long wires of failing paths (ECO_WIRE_REPEAT: the
 # least wire delay in ps, eco/eco_tune.tcl), ahead of repair, which sizes them
 set repeaters 0
@@ -148,7 +158,7 @@ if {[info exists ::env(ECO_WIRE_REPEAT)]} {
 repair_design -verbose
 set restored 0
 foreach name [dict keys $clock_cells] {
-  if {![dict exists $before $name]} continue
+  if {![dict exists $before $name] || $name in $pulled} continue
   set inst [$block findInst $name]
   set old [lindex [dict get $before $name] 0]
   if {[same_layout $old [[$inst getMaster] getName]]} continue
@@ -390,6 +400,6 @@ dict for {key value} $before_figures {
   dict set metrics before_$key $value
 }
 write_stage_metrics [dict merge $metrics $after_figures [dict create banned_swaps $banned_swaps \
-  far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned hold_buffers_bypassed $hold_bypassed wire_repeaters $repeaters \
+  far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned hold_buffers_bypassed $hold_bypassed wire_repeaters $repeaters registers_pulled [llength $pulled] \
   banned_relaid $layout_swaps cells_added $added cells_removed $removed cells_resized $relaid \
   flavour_swaps $flavour_swaps pin_swaps $rewired cells_moved $moved nets_rerouted [expr {$reroute_all ? $unwired : [dict size $touched]}] router_violations $violations]]

@@ -217,3 +217,76 @@ proc insert_wire_repeaters {cell min_wire_ps limit} {
   }
   return $added
 }
+
+# Capture registers pulled toward the driver of their data input
+# In the partition, the last misses sit on two-stage loops: sample_s6[6]
+# reads -5.4 ps into it and +5.9 ps out of it (run signoff-sampler-eco-4 and
+# a session probe), so no clock move closes it, while its input wire runs
+# 37 um from an XNOR2x2 of the rounding logic, whose SLVT flavour the update
+# bans. A register whose data wire takes at least min_wire_ps and whose own
+# outputs have less than the miss plus launch_reserve to spare moves the
+# given fraction of the way toward that driver, so that the wire's longer
+# part hangs on the register's output, and takes the strongest drive of its
+# family in SLVT, or in its own flavour where SLVT is not legal. Returns the
+# database names of the moved registers.
+proc pull_capture_registers {fraction min_wire_ps launch_reserve} {
+  set db [ord::get_db]
+  set banned [dict create]
+  foreach name [banned_masters] {
+    dict set banned $name 1
+  }
+  set found {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set points [get_property $path points]
+    set last [lindex $points end]
+    set before [lindex $points end-1]
+    lappend found [list [get_full_name [get_property $last pin]] [get_full_name [get_property $before pin]] \
+      [get_property $path slack] [expr {[get_property $last arrival] - [get_property $before arrival]}]]
+  }
+  set pulled {}
+  foreach entry $found {
+    lassign $entry d_name driver_name slack wire
+    set d_pin [get_pins $d_name]
+    if {[get_property $d_pin lib_pin_name] ne "D"} continue
+    set sta_cell [get_cells -of_objects $d_pin]
+    set name [get_full_name $sta_cell]
+    set inst [sta::sta_to_db_inst $sta_cell]
+    if {$inst eq "NULL" || $inst eq "" || ![string match *DF* [[$inst getMaster] getName]]} continue
+    set launch [tune_launch_slack $name]
+    if {$wire < $min_wire_ps || $launch >= -$slack + $launch_reserve} {
+      puts [format "eco: %s misses %.1f ps with %.1f ps of input wire and %.1f ps after it, not pulled" \
+        $name [expr {-$slack}] $wire $launch]
+      continue
+    }
+    set driver [sta::sta_to_db_pin [get_pins $driver_name]]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$inst getLocation] rx ry
+    set old [[$inst getMaster] getName]
+    regsub {x[0-9p]+_ASAP7_75t_(L|R|SL)$} $old {} family
+    regexp {_ASAP7_75t_(L|R|SL)$} $old -> flavour
+    set strongest ""
+    set strongest_drive 0
+    foreach library [$db getLibs] {
+      foreach other [$library getMasters] {
+        set other_name [$other getName]
+        if {![regexp "^${family}x(\[0-9\]+)_ASAP7_75t_(L|R|SL)\$" $other_name -> drive other_flavour]} continue
+        if {$other_flavour ni [list SL $flavour] || [flow_dont_use $other_name] || [dict exists $banned $other_name]} continue
+        set rank [expr {$drive * 10 + ($other_flavour eq "SL" ? 1 : 0)}]
+        if {$rank > $strongest_drive} {
+          set strongest $other_name
+          set strongest_drive $rank
+        }
+      }
+    }
+    if {$strongest ne "" && $strongest ne $old} {
+      $inst swapMaster [$db findMaster $strongest]
+    }
+    $inst setLocation [expr {int($rx + $fraction * ($dx - $rx))}] [expr {int($ry + $fraction * ($dy - $ry))}]
+    $inst setPlacementStatus PLACED
+    lappend pulled [$inst getName]
+    puts [format "eco: %s (%s, now %s) pulled %.2f of the way toward %s: missed %.1f ps with %.1f ps of input wire, %.1f ps after it" \
+      $name $old [[$inst getMaster] getName] $fraction $driver_name [expr {-$slack}] $wire $launch]
+  }
+  return $pulled
+}
