@@ -15,11 +15,15 @@ ECO_SAMPLER_FROZEN_LEF ?= build/dcn_sampler/views/dcn_sampler.lef
 # since round 1 also moves far-sink clock buffers, whose new clock arrivals
 # the round's own repair cannot see (their nets have no extracted wire in its
 # session): round 2 repairs on the extracted result. Round 3 tunes the clock
-# (below), and round 4 repairs on its extracted wire. The top's round 1
+# (below), and round 4 repairs on its extracted wire. Round 5 pulls the
+# capture registers of the last misses toward their input's driver (-5.4 to
+# -1.0 ps, run sampler-kit-eco-10), round 6 repairs (it found nothing to
+# change) and round 7 gives the one register left a later clock through a
+# slower flavour of its clock buffer. The top's round 1
 # repairs; its round 2 tunes the clock and the paths (below) on round 1's
 # extracted wire, since round 1 left misses that no repair move reaches
 # (run signoff-top-eco-1).
-ECO_ROUNDS_dcn_sampler ?= 4
+ECO_ROUNDS_dcn_sampler ?= 7
 ECO_ROUNDS_dcn_top ?= 2
 ECO_HOLD_MARGIN ?= 5
 # The incremental global route's passes against overflow: at the top each
@@ -49,9 +53,13 @@ ECO_WIRE_REPEAT_PS ?= 40
 # The round in which capture registers of failing paths move toward the
 # driver of their data input (ECO_PULL_FRACTION of the way) with their
 # strongest drive (eco/eco_tune.tcl), or none
-ECO_PULL_ROUND_dcn_sampler ?= none
+ECO_PULL_ROUND_dcn_sampler ?= 5
 ECO_PULL_ROUND_dcn_top ?= none
 ECO_PULL_FRACTION ?= 0.5
+# The round in which the clock buffers of registers that miss setup by a few
+# ps take a slower flavour of the same layout (eco/eco_tune.tcl), or none
+ECO_SLOW_CAPTURE_ROUND_dcn_sampler ?= 7
+ECO_SLOW_CAPTURE_ROUND_dcn_top ?= none
 # Levels whose rounds route every net again on the global route's guides
 # (eco/eco.tcl): the top, where a route of the changed nets alone stopped with
 # DRT-1231 at pins of untouched registers (run top-kit-eco-3)
@@ -118,7 +126,7 @@ endef
 eco_from = $(if $(filter 1,$(2)),$(3),build/$(1)_eco/round_$(shell expr $(2) - 1)/$(1).odb)
 eco_spef = $(if $(filter 1,$(2)),build/$(1)_eco/extract/frozen.spef,build/$(1)_eco/round_$(shell expr $(2) - 1)/eco.spef)
 define eco_round
-$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) eco/eco_tune.tcl $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX))$(if $(filter 1,$(ECO_REROUTE_ALL_$(1))), ECO_REROUTE_ALL=1)$(if $(filter $(2),$(ECO_HOLD_BYPASS_ROUND_$(1))), ECO_HOLD_BYPASS=1)$(if $(filter $(2),$(ECO_WIRE_REPEAT_ROUND_$(1))), ECO_WIRE_REPEAT=$(ECO_WIRE_REPEAT_PS))$(if $(filter $(2),$(ECO_PULL_ROUND_$(1))), ECO_PULL=$(ECO_PULL_FRACTION)))
+$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) eco/eco_tune.tcl $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX))$(if $(filter 1,$(ECO_REROUTE_ALL_$(1))), ECO_REROUTE_ALL=1)$(if $(filter $(2),$(ECO_HOLD_BYPASS_ROUND_$(1))), ECO_HOLD_BYPASS=1)$(if $(filter $(2),$(ECO_WIRE_REPEAT_ROUND_$(1))), ECO_WIRE_REPEAT=$(ECO_WIRE_REPEAT_PS))$(if $(filter $(2),$(ECO_PULL_ROUND_$(1))), ECO_PULL=$(ECO_PULL_FRACTION))$(if $(filter $(2),$(ECO_SLOW_CAPTURE_ROUND_$(1))), ECO_SLOW_CAPTURE=1))
 build/$(1)_eco/round_$(2)/eco.spef: build/$(1)_eco/round_$(2)/$(1).odb
 endef
 

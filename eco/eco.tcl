@@ -116,7 +116,8 @@ global_route -start_incremental
 # paths moved past hold buffers that another branch of their net needed. Like
 # the clock tuning, made once the router's incremental mode has started.
 set hold_bypassed 0
-if {[info exists ::env(ECO_HOLD_BYPASS)] || [info exists ::env(ECO_WIRE_REPEAT)] || [info exists ::env(ECO_PULL)]} {
+if {[info exists ::env(ECO_HOLD_BYPASS)] || [info exists ::env(ECO_WIRE_REPEAT)] || [info exists ::env(ECO_PULL)]
+    || [info exists ::env(ECO_SLOW_CAPTURE)]} {
   source eco/eco_tune.tcl
 }
 if {[info exists ::env(ECO_HOLD_BYPASS)]} {
@@ -146,6 +147,15 @@ set pulled {}
 if {[info exists ::env(ECO_PULL)]} {
   set pulled [pull_capture_registers $::env(ECO_PULL) 4 20]
   puts "eco: [llength $pulled] registers pulled toward their input's driver"
+}
+
+# Slower flavours of the clock buffers of registers that miss setup by a few
+# ps with too little hold for a delay buffer (ECO_SLOW_CAPTURE,
+# eco/eco_tune.tcl); the swap keeps each buffer's layout
+set slowed 0
+if {[info exists ::env(ECO_SLOW_CAPTURE)]} {
+  set slowed [slow_capture_clock_buffers [expr {$::env(ECO_HOLD_MARGIN) + 5}]]
+  puts "eco: $slowed clock buffers swapped to a slower flavour"
 }
 
 # Repeaters halfway along long wires of failing paths (ECO_WIRE_REPEAT: the
@@ -400,6 +410,6 @@ dict for {key value} $before_figures {
   dict set metrics before_$key $value
 }
 write_stage_metrics [dict merge $metrics $after_figures [dict create banned_swaps $banned_swaps \
-  far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned hold_buffers_bypassed $hold_bypassed wire_repeaters $repeaters registers_pulled [llength $pulled] \
+  far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned hold_buffers_bypassed $hold_bypassed wire_repeaters $repeaters registers_pulled [llength $pulled] clock_buffers_slowed $slowed \
   banned_relaid $layout_swaps cells_added $added cells_removed $removed cells_resized $relaid \
   flavour_swaps $flavour_swaps pin_swaps $rewired cells_moved $moved nets_rerouted [expr {$reroute_all ? $unwired : [dict size $touched]}] router_violations $violations]]

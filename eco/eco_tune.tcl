@@ -1,10 +1,21 @@
-# Hold buffers bypassed on failing paths, for an ECO round at the top, sourced
-# by eco/eco.tcl when the round sets ECO_HOLD_BYPASS.
+# Path tuning steps of ECO rounds (eco/eco.tcl), each run in the rounds that
+# set its variable: ECO_HOLD_BYPASS, ECO_WIRE_REPEAT, ECO_PULL and
+# ECO_SLOW_CAPTURE.
 #
-# The moves are judged in the round's own session, where a net whose pins
+# Moves are judged in the round's own session, where a net whose pins
 # change has lost its extracted wire: its delay reads low. That makes the
 # hold checks here strict (less delay, less hold slack) and the setup gains
 # generous; the round's extraction after routing gives the real figures.
+
+# After netlist edits the timer's worst slack can stay stale while its path
+# reports are right: -816.9 ps against +0.83 ps after one clock-buffer swap in
+# a session on round 5 of the partition, -1,430 against -134 ps after hold
+# buffers were removed in one on round 1 of the top. Arrivals are recomputed
+# in full after each step here, so that the repair that follows reads the
+# true figure.
+proc tune_refresh_timer {} {
+  sta::arrivals_invalid
+}
 
 # The net that drives a cell's input, and the cell that drives that net
 proc tune_driver {net} {
@@ -155,6 +166,7 @@ proc bypass_hold_buffers {margin limit} {
       lappend ::tune_left [$own getName]
     }
   }
+  tune_refresh_timer
   return $moved
 }
 
@@ -167,6 +179,7 @@ proc drop_bypassed_buffers {} {
       incr removed [tune_drop_dead_buffers $net]
     }
   }
+  tune_refresh_timer
   return $removed
 }
 
@@ -215,6 +228,7 @@ proc insert_wire_repeaters {cell min_wire_ps limit} {
     puts [format "eco: repeater eco_repeat_%d halfway from %s to %s (%.1f ps of wire)" $added $driver_name $load_name $delay]
     incr added
   }
+  tune_refresh_timer
   return $added
 }
 
@@ -288,5 +302,96 @@ proc pull_capture_registers {fraction min_wire_ps launch_reserve} {
     puts [format "eco: %s (%s, now %s) pulled %.2f of the way toward %s: missed %.1f ps with %.1f ps of input wire, %.1f ps after it" \
       $name $old [[$inst getMaster] getName] $fraction $driver_name [expr {-$slack}] $wire $launch]
   }
+  tune_refresh_timer
   return $pulled
+}
+
+# Slower flavours for the clock buffers of registers that miss setup
+# A register that misses by a few ps with slack to spare after it, whose
+# hold margin is too small for a delay buffer (the 20 to 25 ps of
+# delay_capture_clocks, eco/eco_procs.tcl), can take its clock a few ps later
+# through a slower flavour of the buffer that drives its clock net: the swap
+# keeps the buffer's layout, so no wire changes. Each flavour of the same
+# cell is tried, fastest first after the present one, and kept when every
+# register on that net then meets setup at its data inputs and outputs and
+# keeps at least hold_margin of hold; otherwise the buffer goes back.
+# Tapped for the partition's g_accumulate[1].tap_sum_signed[17], -1.0 ps
+# after round 5, with 202 ps after it and 16.8 ps of hold: BUFx12 from L to R
+# read +9.0 ps and 11.6 ps of hold in a session on round 5. Returns the
+# number of buffers swapped.
+proc slow_capture_clock_buffers {hold_margin} {
+  set db [ord::get_db]
+  set nets {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$db_inst eq "NULL" || $db_inst eq "" || ![string match *DF* [[$db_inst getMaster] getName]]} continue
+    set clock [$db_inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set net [$clock getNet]
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  set swapped 0
+  foreach net $nets {
+    set driver [tune_driver $net]
+    if {$driver eq "" || ![is_clock_buffer_cell $driver]} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} continue
+    set sinks {}
+    foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
+      set sink [get_cells -of_objects $pin]
+      if {![string match *DF* [get_property $sink ref_name]]} {
+        set sinks {}
+        break
+      }
+      lappend sinks [get_full_name $sink]
+    }
+    if {[llength $sinks] == 0} continue
+    set old [[$driver getMaster] getName]
+    regsub {_ASAP7_75t_(L|R|SL)$} $old {} cell
+    regexp {_ASAP7_75t_(L|R|SL)$} $old -> flavour
+    set slower [lrange {SL L R} [expr {[lsearch {SL L R} $flavour] + 1}] end]
+    set chosen ""
+    foreach other $slower {
+      set candidate ${cell}_ASAP7_75t_$other
+      if {[$db findMaster $candidate] eq "NULL" || [flow_dont_use $candidate] || ![same_layout $old $candidate]} continue
+      $driver swapMaster [$db findMaster $candidate]
+      set fits 1
+      foreach sink $sinks {
+        set setup [expr {min([tune_launch_slack $sink], [tune_data_setup_slack $sink])}]
+        set hold [tune_hold_slack $sink]
+        if {$setup < 0 || $hold < $hold_margin} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} {
+        set chosen $candidate
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      $driver swapMaster [$db findMaster $old]
+      continue
+    }
+    incr swapped
+    puts "eco: clock buffer [$driver getName] from $old to $chosen, later clock for [llength $sinks] registers on [$net getName]"
+  }
+  tune_refresh_timer
+  return $swapped
+}
+
+# Worst setup slack over a cell's data inputs
+proc tune_data_setup_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} continue
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
 }
