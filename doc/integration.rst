@@ -94,7 +94,7 @@ figure                                     SS        TT        FF        run
 top, mean ``clk`` insertion (frozen)       686.5 ps  523.0 ps  430.7 ps  hand-off views of top-route-5
 top, mean ``cfg_clk`` insertion (frozen)   758.6 ps  573.1 ps  468.5 ps  hand-off views of top-route-5
 partition, mean insertion (frozen)         273.2 ps  207.2 ps  168.9 ps  views of sampler-route-7
-partition, mean insertion (ECO)            277.3 ps  211.2 ps  172.1 ps  views of sampler-kit-eco-7
+partition, mean insertion (ECO)            277.8 ps  210.6 ps  171.7 ps  views of sampler-kit-eco-10
 top, port register skew (limit 45.5 ps)    54.2 ps   55.6 ps   54.6 ps   signoff-top-3, open
 partition, port register skew (frozen)     97.0 ps   84.0 ps   75.7 ps   signoff-sampler-6, open
 =========================================  ========  ========  ========  =========================================
@@ -295,52 +295,63 @@ sign-off configurations (``signoff/dcn_sampler_eco.toml`` and
 ``signoff/dcn_top_eco.toml``) hold it to the same locked limits on the
 updated kit.
 
-The partition takes four rounds (run sampler-kit-eco-8). Round 1 moves the
-far-sink clock buffers of its ungated register tree up a level and repairs,
-round 2 repairs on round 1's extracted wire, round 3 moves those buffers to
-the middle of their wire and gives six interpolator registers a later clock
-through delay buffers, and round 4 repairs again. On the updated kit:
+The partition takes seven rounds (runs sampler-kit-eco-8 and
+sampler-kit-eco-10). Round 1 moves the far-sink clock buffers of its
+ungated register tree up a level and repairs, round 2 repairs on round 1's
+extracted wire, round 3 moves those buffers to the middle of their wire and
+gives six interpolator registers a later clock through delay buffers, and
+round 4 repairs again. Round 5 moves the two ``sample_s6`` registers of the
+last misses halfway toward the XNOR that drives their 37 um input wire, with
+their strongest SLVT drive, round 6 repairs (it found nothing to change),
+and round 7 gives ``g_accumulate[1].tap_sum_signed[17]`` a later clock
+through the slower flavour of its own clock buffer. On the updated kit (run
+signoff-sampler-eco-6, SIGNOFF PASS):
 
 =====================================  =====================  =====================
 partition, updated kit                 frozen database        after the ECO
 =====================================  =====================  =====================
-setup WNS, SS                          -18.7 ps               -5.4 ps, 4 endpoints
-hold WNS, FF                           -8.6 ps                +4.9 ps
-clock slew at TT, port skew            not run                pass (signoff-sampler-eco-4)
+setup WNS, SS                          -18.7 ps               +0.8 ps
+hold WNS, FF                           -8.6 ps                +5.0 ps
+clock slew at TT, port skew            not run                56.0 ps, 29.0 ps
 banned cells                           0                      0
-cells changed                                                 309 added, 25 resized,
-                                                              178 flavour swaps
+cells changed                                                 311 added, 25 resized,
+                                                              179 flavour swaps, 2
+                                                              registers moved and resized
 =====================================  =====================  =====================
 
-Its views differ from the frozen ones in timing only (mean insertion 277.5
+Its views differ from the frozen ones in timing only (mean insertion 277.8
 ps at SS against 273.2 ps), and its abstract is the frozen one, byte for
 byte.
 
-The top takes one round (run top-kit-eco-5): it moves its far-sink clock
-buffers beside the tree, repairs slew, capacitance, setup and hold, then
-takes every wire off and routes the whole top again on the global route's
-guides, since a route of the changed nets alone stopped on pins without
-access points (run top-kit-eco-3). On the updated kit (sign-off run
-signoff-top-eco-1):
+The top takes two rounds. Round 1 (run top-kit-eco-5) moves its far-sink
+clock buffers beside the tree, repairs slew, capacitance, setup and hold,
+then takes every wire off and routes the whole top again on the global
+route's guides, since a route of the changed nets alone stopped on pins
+without access points (run top-kit-eco-3). Round 2 (run top-kit-eco-7), on
+round 1's extracted wire, moves inputs of failing paths past hold buffers
+that another branch of their net needed (the core reset's branch into the
+partitions), moves the far-sink buffers to the middle of their wire, delays
+64 capture clocks by one buffer, puts 217 repeaters halfway along long
+wires of failing paths, repairs, and routes everything again. On the
+updated kit (sign-off runs signoff-top-eco-1 and signoff-top-eco-2):
 
-=====================================  =====================  =====================
-top, updated kit                       frozen database        after the ECO
-=====================================  =====================  =====================
-setup WNS, SS                          -257.9 ps              -198.6 ps, 412 endpoints
-hold WNS, SS / FF                      -44.8 / -34.5 ps       -12.9 / -7.9 ps
-data slew misses at SS                 741                    362
-clock slew at TT                       not run                268.9 ps, 62 pins
-port skew at SS                        not run                60.4 ps, 2 registers
-banned cells                           0                      0
-cells changed                                                 1,168 added, 112 resized,
-                                                              825 flavour swaps
-=====================================  =====================  =====================
+=====================================  =====================  =====================  =====================
+top, updated kit                       frozen database        after round 1          after round 2
+=====================================  =====================  =====================  =====================
+setup WNS, SS                          -257.9 ps              -198.6 ps, 412 endp.   -148.5 ps, 343 endp.
+hold WNS, SS / FF                      -44.8 / -34.5 ps       -12.9 / -7.9 ps        -16.7 / -36.8 ps
+data slew misses at SS                 741                    362                    225
+clock slew at TT                       not run                268.9 ps, 62 pins      84.8 ps, 38 pins
+port skew at SS                        not run                60.4 ps, 2 registers   58.9 ps, 2 registers
+banned cells                           0                      0                      0
+=====================================  =====================  =====================  =====================
 
-The top's worst setup path is the core reset into the partitions' ``rst``
-pins, launched behind 14 tree delay buffers and slowed by hold buffers on
-the driver side of its long wire; the clock slew misses sit behind far-sink
-buffers that the round moved beside the tree, 177 um from a lockup latch
-that one of them drives. Neither database signs off, so the hand-off views
-of ``make handoff`` (from the ECO's databases by default) are views of
-databases with open misses: the partition's setup by 5.4 ps, and the top's
-setup, hold, slew and clock misses above.
+The top's worst setup paths are now the partial adder's XOR chains into
+the requantizer and the weight store's read data: long wires and XOR
+depth, whose SLVT flavour the update bans. Its hold misses sit on cfg_clk
+registers of the AXI slave behind the far-sink buffers that round 2 moved,
+which its own session timed without their new clock wire; a repair round
+on round 2's extracted wire has not been run. The top does not sign off,
+so the hand-off views of ``make handoff`` (from the ECO's databases by
+default) hold a partition that signs off and a top with the setup, hold,
+slew and clock misses above.

@@ -94,3 +94,9 @@ top-kit-eco-4,25adbca,dcn_top,eco,-198.6,-16831.4,-19.2,,0,6641.0,72.7,50006,"ro
 top-kit-eco-5,25adbca,dcn_top,eco,-198.6,-16831.4,-19.2,,0,6641.0,72.7,50006,"repeat of top-kit-eco-4 from a checkout of its own, the same figures: round 1 on top-route-5 with the partition views of sampler-kit-eco-8, every net routed again, 0 router violations; final database and GDS; setup -198.6 ps, hold -19.2/-7.9 ps, 373 slew misses"
 signoff-top-eco-1,954b537,dcn_top,signoff,-198.6,-16980,-18.4,,0,6641.0,,50006,"dcn_top_eco.toml on top-kit-eco-5, updated kit, --record: SIGNOFF FAIL, 24 pass; slack (setup -198.6 ps on 412 endpoints, hold -7.9 ps FF, -18.4 ps shift FF), clocks (slew 268.9 ps on 62 pins, port skew 60.4 ps), electrical (362 slew pins), levels fail; ir and crossings failed on a stale configuration and passed on the same database at d43d622 (IR 1.67%); frozen, DRC, LVS pass"
 own-checks-eco-1,0566a66,both,own checks,-269.1,,-24.0,,,,,,"make own-checks-eco on signoff-top-eco-1 and signoff-sampler-eco-4: all pass but flat timing (setup -269.1 ps flat on the core reset into u_sampler_0/rst_s0, -198.6 ps at the top alone) and the IR sum (no figure in the main run's report; 1.91% by hand on the ir-only rerun); four-state, scan shift, accumulate loop (+28.5 ps), banned cells, SLVT pass"
+top-kit-eco-6,08390aa,dcn_top,eco,,,,,,,,,"two starts of the top's round 2 without a database: the first (e1bb97d) stopped with a Tcl error when delay_capture_clocks met a macro pin; the second was ended by the kernel for memory in its detailed route, with two partition trial rounds beside it"
+top-kit-eco-7,08390aa,dcn_top,eco,-148.5,-17344.3,-36.8,,0,6704.8,72.8,50650,"round 2 on round 1: 14 inputs past hold buffers, 6 far-sink clock buffers to mid-wire, 64 one-buffer capture delays, 217 repeaters, every net routed again, 0 router violations; setup -198.6 to -148.5 ps, slew misses 373 to 231, hold at FF -7.9 to -36.8 ps on cfg_clk registers behind the tuned tree"
+sampler-kit-eco-10,4ca816c,dcn_sampler,eco,0.8,0.0,5.0,,0,6375.3,60.9,53672,"rounds 5 to 7 on round 4: two sample_s6 registers pulled halfway toward their input's driver with their strongest SLVT drive (-5.4 to -1.0 ps), a repair round that changed nothing, and cts_far_buf_6 from BUFx12 L to R for tap_sum_signed[17]; 0 router violations"
+signoff-sampler-eco-5,f396686,dcn_sampler,signoff,0.8,0,5.0,,0,6375.3,,53672,"dcn_sampler_eco.toml on sampler-kit-eco-10, --record: SIGNOFF FAIL, 28 pass; slack fails only on the pending row of the closed setup item"
+signoff-sampler-eco-6,f396686,dcn_sampler,signoff,0.8,0,5.0,,0,6375.3,,53672,"dcn_sampler_eco.toml on sampler-kit-eco-10 with the closed pending row removed, --record: SIGNOFF PASS, 29 pass; clock slew 56.0 ps, port skew 29.0 ps, IR 0.24%, 58.54 mW"
+signoff-top-eco-2,f396686,dcn_top,signoff,-148.5,-16190,-53.7,,0,6704.8,,50650,"dcn_top_eco.toml on top-kit-eco-7 with the partition of sampler-kit-eco-10, --record: SIGNOFF FAIL, 24 pass (27 with power, ir and levels run again after the partition's run emptied their input); slack fails (setup -148.5 ps, hold -36.8 ps FF, -53.7 ps shift FF), clocks open (slew 84.8 ps, port skew 58.9 ps), electrical open (225 slew pins); IR 1.67%, DRC, LVS pass"
