@@ -33,7 +33,8 @@ By hand on the rerun's report::
 Flat timing's worst path is the core reset into ``u_sampler_0/rst_s0``,
 -200.1 ps (-269.1 ps in run own-checks-eco-1). Round 2 of the top moved the
 partitions' branch past two of the four hold buffers at the core reset's
-driver (the other two would have cost its other loads their hold); the top
+driver (a move further up left less than the 25 ps hold margin through that
+input in the round's session); the top
 alone, timed through the partition's view, now reads that path above its
 worst of -148.5 ps. Flat, the partition's input passes five hold buffers of
 the partition's own, the first at 123.7 ps behind the top's placement
