@@ -1,5 +1,5 @@
 Own checks on the ECO's layouts, after the top's round 2 and the partition's round 7
-===================================================================================
+====================================================================================
 
 ``make own-checks-eco`` at commit 798ce33, on the sign-off folders of runs
 signoff-top-eco-2 and signoff-sampler-eco-6, 20:55 to 21:24. The top's main
