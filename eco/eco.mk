@@ -34,9 +34,9 @@ ECO_ROUTE_PASSES ?= 20
 # Name prefix of the far-sink clock buffers that the tree stage added
 # (eco/eco_procs.tcl, mend_far_clock_buffers), moved beside the tree in round 1
 ECO_FAR_CLOCK_PREFIX ?= cts_far_buf_
-# A last round of the partition that only tunes the clock: far-sink buffers
-# to the middle of their wire, and delay buffers ahead of registers that
-# miss setup with slack to spare after them (0: no such round)
+# The round that tunes the clock: far-sink buffers to the middle of their
+# wire, and delay buffers ahead of registers that miss setup with slack to
+# spare after them (0: no such round)
 ECO_TUNE_ROUND_dcn_sampler ?= 3
 ECO_TUNE_ROUND_dcn_top ?= 2
 # The round in which inputs on failing paths move past hold buffers that

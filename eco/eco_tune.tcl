@@ -60,17 +60,22 @@ proc tune_drop_dead_buffers {net} {
   return $removed
 }
 
-# Worst hold slack over a cell's inputs other than its clock
-proc tune_hold_slack {inst_name} {
+# Worst slack (slack_min for hold, slack_max for setup) over a cell's inputs
+# other than its clock
+proc tune_input_slack {inst_name property} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==input"] {
     if {[get_property $pin lib_pin_name] eq "CLK"} continue
-    set slack [get_property $pin slack_min]
+    set slack [get_property $pin $property]
     if {[string is double -strict $slack]} {
       set worst [expr {min($worst, $slack)}]
     }
   }
   return $worst
+}
+
+proc tune_hold_slack {inst_name} {
+  return [tune_input_slack $inst_name slack_min]
 }
 
 # Worst setup slack over a cell's outputs
@@ -360,7 +365,7 @@ proc slow_capture_clock_buffers {hold_margin} {
       $driver swapMaster [$db findMaster $candidate]
       set fits 1
       foreach sink $sinks {
-        set setup [expr {min([tune_launch_slack $sink], [tune_data_setup_slack $sink])}]
+        set setup [expr {min([tune_launch_slack $sink], [tune_input_slack $sink slack_max])}]
         set hold [tune_hold_slack $sink]
         if {$setup < 0 || $hold < $hold_margin} {
           set fits 0
@@ -381,17 +386,4 @@ proc slow_capture_clock_buffers {hold_margin} {
   }
   tune_refresh_timer
   return $swapped
-}
-
-# Worst setup slack over a cell's data inputs
-proc tune_data_setup_slack {inst_name} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==input"] {
-    if {[get_property $pin lib_pin_name] eq "CLK"} continue
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack]} {
-      set worst [expr {min($worst, $slack)}]
-    }
-  }
-  return $worst
 }

@@ -74,4 +74,7 @@ Trials before this run
 
 The stamps of the extraction and rounds 1 to 4 in the build folder were
 rewritten, not rerun, for commits bf525cf and 4ca816c: their changes act
-only with settings that rounds 1 to 4 do not set. A clean build reruns them.
+only with settings that rounds 1 to 4 do not set. Those of rounds 1 to 7
+were rewritten again for the commit that merges two slack procedures of
+``eco/eco_tune.tcl`` into one, with the same results. A clean build reruns
+them.
