@@ -22,9 +22,14 @@ ECO_SAMPLER_FROZEN_LEF ?= build/dcn_sampler/views/dcn_sampler.lef
 # slower flavour of its clock buffer. The top's round 1
 # repairs; its round 2 tunes the clock and the paths (below) on round 1's
 # extracted wire, since round 1 left misses that no repair move reaches
-# (run signoff-top-eco-1).
+# (run signoff-top-eco-1). Round 3 works on round 2's extracted wire, on
+# which the cfg_clk registers behind the moved clock buffers have their
+# clock wire: stronger launch and capture registers, stronger drivers for
+# clock nets with slow edges, later clocks for capture registers with slack
+# after them, buffers for loads over the slew limit, then repair (run
+# signoff-top-eco-2 and sessions on round 2).
 ECO_ROUNDS_dcn_sampler ?= 7
-ECO_ROUNDS_dcn_top ?= 2
+ECO_ROUNDS_dcn_top ?= 3
 ECO_HOLD_MARGIN ?= 5
 # The incremental global route's passes against overflow: at the top each
 # pass took about 9 min over the 5,327 nets that the round changed, and 8 had
@@ -48,7 +53,7 @@ ECO_HOLD_BYPASS_ROUND_dcn_top ?= 2
 # (eco/eco_tune.tcl), or none: on round 1 of the top, 253 wires of the
 # failing paths took 40 ps or more, up to 221 ps
 ECO_WIRE_REPEAT_ROUND_dcn_sampler ?= none
-ECO_WIRE_REPEAT_ROUND_dcn_top ?= 2
+ECO_WIRE_REPEAT_ROUND_dcn_top ?= 2 3
 ECO_WIRE_REPEAT_PS ?= 40
 # The round in which capture registers of failing paths move toward the
 # driver of their data input (ECO_PULL_FRACTION of the way) with their
@@ -60,6 +65,29 @@ ECO_PULL_FRACTION ?= 0.5
 # ps take a slower flavour of the same layout (eco/eco_tune.tcl), or none
 ECO_SLOW_CAPTURE_ROUND_dcn_sampler ?= 7
 ECO_SLOW_CAPTURE_ROUND_dcn_top ?= none
+# The round in which the registers at both ends of failing paths take a
+# stronger drive or a faster flavour, keeping ECO_UPGRADE_HOLD_PS of hold
+# where they had more (eco/eco_tune.tcl), or none
+ECO_UPGRADE_ROUND_dcn_sampler ?= none
+ECO_UPGRADE_ROUND_dcn_top ?= 3
+ECO_UPGRADE_HOLD_PS ?= 10
+# The round in which clock-net drivers whose sinks see an edge slower than
+# ECO_CLOCK_SLEW_PS at the slow corner take the strongest legal clock buffer
+# (eco/eco_tune.tcl), or none: 70 ps at the slow corner stands for the
+# 60 ps limit at TT, which the ECO's sessions do not load
+ECO_CLOCK_SLEW_ROUND_dcn_sampler ?= none
+ECO_CLOCK_SLEW_ROUND_dcn_top ?= 3
+ECO_CLOCK_SLEW_PS ?= 70
+# The round in which registers that miss setup take a later clock, each
+# through up to ECO_SKEW_BUFFERS delay buffers (eco/eco_tune.tcl), or none
+ECO_SKEW_ROUND_dcn_sampler ?= none
+ECO_SKEW_ROUND_dcn_top ?= 3
+ECO_SKEW_BUFFERS ?= 4
+# The round in which the loads of each net over ECO_SLEW_SPLIT_PS get a
+# buffer of their own (eco/eco_tune.tcl), or none; the limit is 320 ps
+ECO_SLEW_SPLIT_ROUND_dcn_sampler ?= none
+ECO_SLEW_SPLIT_ROUND_dcn_top ?= 3
+ECO_SLEW_SPLIT_PS ?= 280
 # Levels whose rounds route every net again on the global route's guides
 # (eco/eco.tcl): the top, where a route of the changed nets alone stopped with
 # DRT-1231 at pins of untouched registers (run top-kit-eco-3)
@@ -126,7 +154,7 @@ endef
 eco_from = $(if $(filter 1,$(2)),$(3),build/$(1)_eco/round_$(shell expr $(2) - 1)/$(1).odb)
 eco_spef = $(if $(filter 1,$(2)),build/$(1)_eco/extract/frozen.spef,build/$(1)_eco/round_$(shell expr $(2) - 1)/eco.spef)
 define eco_round
-$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) eco/eco_tune.tcl $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX))$(if $(filter 1,$(ECO_REROUTE_ALL_$(1))), ECO_REROUTE_ALL=1)$(if $(filter $(2),$(ECO_HOLD_BYPASS_ROUND_$(1))), ECO_HOLD_BYPASS=1)$(if $(filter $(2),$(ECO_WIRE_REPEAT_ROUND_$(1))), ECO_WIRE_REPEAT=$(ECO_WIRE_REPEAT_PS))$(if $(filter $(2),$(ECO_PULL_ROUND_$(1))), ECO_PULL=$(ECO_PULL_FRACTION))$(if $(filter $(2),$(ECO_SLOW_CAPTURE_ROUND_$(1))), ECO_SLOW_CAPTURE=1))
+$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) eco/eco_tune.tcl $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX))$(if $(filter 1,$(ECO_REROUTE_ALL_$(1))), ECO_REROUTE_ALL=1)$(if $(filter $(2),$(ECO_HOLD_BYPASS_ROUND_$(1))), ECO_HOLD_BYPASS=1)$(if $(filter $(2),$(ECO_WIRE_REPEAT_ROUND_$(1))), ECO_WIRE_REPEAT=$(ECO_WIRE_REPEAT_PS))$(if $(filter $(2),$(ECO_PULL_ROUND_$(1))), ECO_PULL=$(ECO_PULL_FRACTION))$(if $(filter $(2),$(ECO_SLOW_CAPTURE_ROUND_$(1))), ECO_SLOW_CAPTURE=1)$(if $(filter $(2),$(ECO_UPGRADE_ROUND_$(1))), ECO_UPGRADE_REGISTERS=$(ECO_UPGRADE_HOLD_PS))$(if $(filter $(2),$(ECO_CLOCK_SLEW_ROUND_$(1))), ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_PS))$(if $(filter $(2),$(ECO_SKEW_ROUND_$(1))), ECO_SKEW_CAPTURE=$(ECO_SKEW_BUFFERS))$(if $(filter $(2),$(ECO_SLEW_SPLIT_ROUND_$(1))), ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT_PS)))
 build/$(1)_eco/round_$(2)/eco.spef: build/$(1)_eco/round_$(2)/$(1).odb
 endef
 

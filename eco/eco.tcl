@@ -116,9 +116,13 @@ global_route -start_incremental
 # paths moved past hold buffers that another branch of their net needed. Like
 # the clock tuning, made once the router's incremental mode has started.
 set hold_bypassed 0
-if {[info exists ::env(ECO_HOLD_BYPASS)] || [info exists ::env(ECO_WIRE_REPEAT)] || [info exists ::env(ECO_PULL)]
-    || [info exists ::env(ECO_SLOW_CAPTURE)]} {
-  source eco/eco_tune.tcl
+set tune_steps {ECO_HOLD_BYPASS ECO_WIRE_REPEAT ECO_PULL ECO_SLOW_CAPTURE ECO_UPGRADE_REGISTERS ECO_CLOCK_SLEW
+  ECO_SKEW_CAPTURE ECO_SLEW_SPLIT}
+foreach step $tune_steps {
+  if {[info exists ::env($step)]} {
+    source eco/eco_tune.tcl
+    break
+  }
 }
 if {[info exists ::env(ECO_HOLD_BYPASS)]} {
   set hold_bypassed [bypass_hold_buffers [expr {$::env(ECO_HOLD_MARGIN) + 20}] 1000]
@@ -158,6 +162,39 @@ if {[info exists ::env(ECO_SLOW_CAPTURE)]} {
   puts "eco: $slowed clock buffers swapped to a slower flavour"
 }
 
+# Registers at both ends of failing paths to a stronger drive or a faster
+# flavour (ECO_UPGRADE_REGISTERS: the hold slack, ps, that each keeps at
+# least where it had more; eco/eco_tune.tcl). Like the pulled registers, they
+# keep their new layout after slew repair (below).
+set upgraded {}
+if {[info exists ::env(ECO_UPGRADE_REGISTERS)]} {
+  set upgraded [upgrade_path_registers $::env(ECO_UPGRADE_REGISTERS) 3000]
+  puts "eco: [llength $upgraded] registers to a stronger drive or a faster flavour"
+}
+
+# Clock-net drivers whose sinks see an edge slower than ECO_CLOCK_SLEW (ps,
+# slow corner) to the strongest legal clock buffer (eco/eco_tune.tcl)
+set clock_strengthened {}
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  set clock_strengthened [strengthen_clock_drivers $::env(ECO_CLOCK_SLEW)]
+  puts "eco: [llength $clock_strengthened] clock buffers to a stronger drive"
+}
+
+# Later capture clocks, a register at a time, up to ECO_SKEW_CAPTURE delay
+# buffers each and three buffers on hold legs that the setup path does not
+# pass (eco/eco_tune.tcl); the hold that each register keeps at its data
+# inputs is the repair's margin and 10 ps more
+set capture_skewed 0
+if {[info exists ::env(ECO_SKEW_CAPTURE)]} {
+  set capture_skewed [skew_capture_registers BUFx2_ASAP7_75t_R $::env(ECO_SKEW_CAPTURE) 3 20 \
+    [expr {$::env(ECO_HOLD_MARGIN) + 10}] 3000]
+  foreach inst [$block getInsts] {
+    if {[string match eco_cskew_* [$inst getName]]} {
+      dict set clock_cells [$inst getName] 1
+    }
+  }
+}
+
 # Repeaters halfway along long wires of failing paths (ECO_WIRE_REPEAT: the
 # least wire delay in ps, eco/eco_tune.tcl), ahead of repair, which sizes them
 set repeaters 0
@@ -165,10 +202,17 @@ if {[info exists ::env(ECO_WIRE_REPEAT)]} {
   set repeaters [insert_wire_repeaters BUFx6f_ASAP7_75t_SL $::env(ECO_WIRE_REPEAT) 1000]
   puts "eco: $repeaters repeaters on long wires"
 }
+# A buffer for the loads over ECO_SLEW_SPLIT (ps) of each net, from halfway
+# (eco/eco_tune.tcl), ahead of slew repair, which sizes them
+set slew_splits 0
+if {[info exists ::env(ECO_SLEW_SPLIT)]} {
+  set slew_splits [split_slow_nets BUFx12f_ASAP7_75t_SL $::env(ECO_SLEW_SPLIT)]
+  puts "eco: $slew_splits buffers for loads with a slow edge"
+}
 repair_design -verbose
 set restored 0
 foreach name [dict keys $clock_cells] {
-  if {![dict exists $before $name] || $name in $pulled} continue
+  if {![dict exists $before $name] || $name in $pulled || $name in $upgraded || $name in $clock_strengthened} continue
   set inst [$block findInst $name]
   set old [lindex [dict get $before $name] 0]
   if {[same_layout $old [[$inst getMaster] getName]]} continue
@@ -411,5 +455,7 @@ dict for {key value} $before_figures {
 }
 write_stage_metrics [dict merge $metrics $after_figures [dict create banned_swaps $banned_swaps \
   far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned hold_buffers_bypassed $hold_bypassed wire_repeaters $repeaters registers_pulled [llength $pulled] clock_buffers_slowed $slowed \
+  registers_upgraded [llength $upgraded] clock_buffers_strengthened [llength $clock_strengthened] \
+  capture_delay_buffers $capture_skewed slew_buffers $slew_splits \
   banned_relaid $layout_swaps cells_added $added cells_removed $removed cells_resized $relaid \
   flavour_swaps $flavour_swaps pin_swaps $rewired cells_moved $moved nets_rerouted [expr {$reroute_all ? $unwired : [dict size $touched]}] router_violations $violations]]

@@ -1,6 +1,7 @@
 # Path tuning steps of ECO rounds (eco/eco.tcl), each run in the rounds that
-# set its variable: ECO_HOLD_BYPASS, ECO_WIRE_REPEAT, ECO_PULL and
-# ECO_SLOW_CAPTURE.
+# set its variable: ECO_HOLD_BYPASS, ECO_WIRE_REPEAT, ECO_PULL,
+# ECO_SLOW_CAPTURE, ECO_UPGRADE_REGISTERS, ECO_CLOCK_SLEW, ECO_SKEW_CAPTURE
+# and ECO_SLEW_SPLIT.
 #
 # Moves are judged in the round's own session, where a net whose pins
 # change has lost its extracted wire: its delay reads low. That makes the
@@ -386,4 +387,337 @@ proc slow_capture_clock_buffers {hold_margin} {
   }
   tune_refresh_timer
   return $swapped
+}
+
+# Registers at either end of failing paths, to a stronger drive or a faster
+# flavour of the same scan flop
+# The top's launch registers drive long wires from the smallest drive: in a
+# session on round 2 of the top, u_partial_adder.pass_multiplier[8]
+# (SDFHx2, RVT) to SDFHx3 in SLVT took its path from -147.5 to -102.3 ps.
+# Each register takes the candidate with the best setup slack through it that
+# keeps its hold slack at the lower of hold_floor and its own figure, and
+# keeps its own cell when none gains. Returns the database names of the
+# registers changed.
+proc upgrade_path_registers {hold_floor limit} {
+  set db [ord::get_db]
+  set banned [dict create]
+  foreach name [banned_masters] {
+    dict set banned $name 1
+  }
+  set registers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 3 -slack_max 0] {
+    foreach pin [list [get_property $path endpoint] [get_property $path startpoint]] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      if {$name ni $registers} {
+        lappend registers $name
+      }
+    }
+  }
+  set changed {}
+  foreach name $registers {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    set old [[$inst getMaster] getName]
+    if {![regexp {^(SDFH)x[0-9]+_ASAP7_75t_(L|R|SL)$} $old -> family]} continue
+    set candidates {}
+    foreach drive {2 3 4} {
+      foreach flavour {SL L} {
+        set candidate ${family}x${drive}_ASAP7_75t_$flavour
+        if {[$db findMaster $candidate] ne "NULL" && ![flow_dont_use $candidate] && ![dict exists $banned $candidate]} {
+          lappend candidates $candidate
+        }
+      }
+    }
+    lassign [slack_through $name] setup hold
+    set floor [expr {min($hold, $hold_floor)}]
+    set best $old
+    set best_setup $setup
+    foreach candidate $candidates {
+      if {$candidate eq $old} continue
+      $inst swapMaster [$db findMaster $candidate]
+      lassign [slack_through $name] candidate_setup candidate_hold
+      if {$candidate_hold >= $floor && $candidate_setup > $best_setup + 0.5} {
+        set best $candidate
+        set best_setup $candidate_setup
+      }
+    }
+    $inst swapMaster [$db findMaster $best]
+    if {$best ne $old} {
+      lappend changed [$inst getName]
+      puts [format "eco: register %s from %s to %s, %.1f to %.1f ps setup through it" $name $old $best $setup $best_setup]
+    }
+  }
+  tune_refresh_timer
+  return $changed
+}
+
+# Hold slack over a register's data inputs, its clock and scan input left out
+proc tune_data_hold_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] in {CLK SI}} continue
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# A delay buffer on the leg of a register's hold path that its setup path
+# does not share
+# The weight store's read registers hold their word through a mux whose
+# other leg is their own output: that loop sets their hold (28.5 ps at the
+# fast corner for memory_read_data[90]) while the read data misses setup by
+# 127 ps with 590 ps after it (a session on round 2 of the top). The
+# buffer goes on the last cell input of the worst hold path into pin_name
+# that the worst setup path into it does not pass, where that input has
+# setup_reserve to spare. Returns 1 if a buffer went in.
+proc pad_hold_leg {pin_name cell setup_reserve name} {
+  set setup_pins [dict create]
+  foreach path [find_timing_paths -path_delay max -to [get_pins $pin_name] -group_path_count 1] {
+    foreach point [get_property $path points] {
+      dict set setup_pins [get_full_name [get_property $point pin]] 1
+    }
+  }
+  set hold_points {}
+  foreach path [find_timing_paths -path_delay min -to [get_pins $pin_name] -group_path_count 1] {
+    set hold_points [get_property $path points]
+  }
+  foreach point [lreverse [lrange $hold_points 0 end-1]] {
+    set pin [get_property $point pin]
+    set full [get_full_name $pin]
+    if {[dict exists $setup_pins $full] || [get_property $pin direction] ne "input"} continue
+    set owner [get_cells -quiet -of_objects $pin]
+    if {$owner eq ""} return 0
+    set owner_inst [sta::sta_to_db_inst $owner]
+    if {$owner_inst eq "NULL" || $owner_inst eq "" || [[$owner_inst getMaster] isSequential]} return 0
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack < $setup_reserve} {
+      return 0
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+    puts "eco: $name pads the hold leg $full of $pin_name"
+    return 1
+  }
+  return 0
+}
+
+# Later capture clocks, a register at a time
+# Where a register misses setup and has slack to spare after it, delay
+# buffers go one by one between its clock pin and its clock net, each kept
+# while the paths out of the register keep launch_reserve, its data inputs
+# keep hold_margin of hold (with up to max_pads delay buffers on hold legs
+# that its setup path does not pass, pad_hold_leg), and its data input still
+# misses. Unlike delay_capture_clocks (eco/eco_procs.tcl), which gives a
+# whole clock net one buffer, each register takes the delay that it needs
+# and can carry: the register file's requant_bias registers missed 40 to
+# 53 ps with 430 to 520 ps after them and 50 to 70 ps of hold (a session on
+# round 2 of the top). The scan input's hold is left to hold repair, whose
+# buffers on it delay no functional path. Returns the number of buffers
+# added.
+proc skew_capture_registers {cell max_buffers max_pads launch_reserve hold_margin limit} {
+  # setup slack that a hold leg keeps for its buffer (about 25 ps at the
+  # slow corner) and a margin
+  set pad_reserve 40
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set misses {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
+    lappend misses [get_full_name [get_property $path endpoint]]
+  }
+  # Port registers keep their clock: their arrivals make the port skew
+  set port_registers [dict create]
+  set inputs {}
+  foreach port [all_inputs] {
+    set port_name [get_full_name $port]
+    if {[llength [get_clocks -quiet $port_name]] == 0 && $port_name ni {scan_enable scan_mode}} {
+      lappend inputs $port
+    }
+  }
+  set port_pins {}
+  foreach path [find_timing_paths -from $inputs -group_path_count 20000 -endpoint_path_count 1 -slack_max 1e9] {
+    lappend port_pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 20000 -endpoint_path_count 4 -slack_max 1e9] {
+    lappend port_pins [get_property $path startpoint]
+  }
+  foreach pin $port_pins {
+    set owner [get_cells -quiet -of_objects $pin]
+    if {$owner ne ""} {
+      dict set port_registers [get_full_name $owner] 1
+    }
+  }
+  puts "eco: [dict size $port_registers] port registers keep their clock"
+  set added 0
+  set pads 0
+  set registers 0
+  foreach pin_name $misses {
+    set pin [get_pins $pin_name]
+    set sta_cell [get_cells -of_objects $pin]
+    set name [get_full_name $sta_cell]
+    if {[dict exists $port_registers $name]} continue
+    set inst [sta::sta_to_db_inst $sta_cell]
+    if {$inst eq "NULL" || $inst eq "" || ![string match *DF* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set start [get_property $pin slack_max]
+    set count 0
+    set padded 0
+    while {$count < $max_buffers && [get_property $pin slack_max] < 0} {
+      set upper [$clock getNet]
+      set buffer [odb::dbInst_create $block $master eco_cskew_buf_$added]
+      set delayed [odb::dbNet_create $block eco_cskew_net_$added]
+      $delayed setSigType CLOCK
+      $clock disconnect
+      $clock connect $delayed
+      [$buffer findITerm A] connect $upper
+      [$buffer findITerm Y] connect $delayed
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set fits [expr {[tune_launch_slack $name] >= $launch_reserve}]
+      while {$fits && [tune_data_hold_slack $name] < $hold_margin} {
+        if {$padded >= $max_pads || ![pad_hold_leg $pin_name $cell $pad_reserve eco_hleg_$pads]} {
+          set fits 0
+          break
+        }
+        incr padded
+        incr pads
+      }
+      if {!$fits} {
+        $clock disconnect
+        $clock connect $upper
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delayed
+        break
+      }
+      incr added
+      incr count
+    }
+    if {$count > 0} {
+      incr registers
+      puts [format "eco: %s takes its clock through %d delay buffers (%d hold-leg buffers), %.1f to %.1f ps setup" \
+        $name $count $padded $start [get_property $pin slack_max]]
+    }
+  }
+  puts "eco: $registers registers take a later clock through $added delay buffers, $pads hold-leg buffers"
+  tune_refresh_timer
+  return [expr {$added + $pads}]
+}
+
+# Clock-net drivers whose sinks see a slow edge
+# A clock net with a sink over slew_limit (ps, at the slow corner) takes the
+# strongest legal clock buffer, in SLVT where legal: on round 2 of the top,
+# 36 clock nets had sinks over 70 ps at the slow corner, up to 254 ps at the
+# far-sink buffer of a cfg_clk branch (a session on its final database).
+# Clock gates and the ports keep their drive. Returns the names of the
+# buffers changed.
+proc strengthen_clock_drivers {slew_limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set banned [dict create]
+  foreach name [banned_masters] {
+    dict set banned $name 1
+  }
+  set candidates {}
+  foreach candidate {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL} {
+    if {[$db findMaster $candidate] ne "NULL" && ![flow_dont_use $candidate] && ![dict exists $banned $candidate]} {
+      lappend candidates $candidate
+    }
+  }
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [tune_driver $net]
+    if {$driver eq "" || ![is_clock_buffer_cell $driver]} continue
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst <= $slew_limit} continue
+    set old [[$driver getMaster] getName]
+    set chosen [lindex $candidates 0]
+    # the delay buffers of capture clocks (delay_capture_clocks) keep part
+    # of their delay
+    if {[string match eco_skew_* [$driver getName]]} {
+      set chosen BUFx4f_ASAP7_75t_R
+    }
+    if {$chosen eq "" || $old eq $chosen} continue
+    $driver swapMaster [$db findMaster $chosen]
+    lappend changed [$driver getName]
+    puts [format "eco: clock buffer %s from %s to %s, sinks up to %.1f ps at the slow corner" \
+      [$driver getName] $old $chosen $worst]
+  }
+  tune_refresh_timer
+  return $changed
+}
+
+# Repeaters on nets whose loads see a slow edge
+# The resizer's own buffering stops on a routed database (RSZ-0074), and a
+# driver of the largest size still drives some long nets past the slew
+# limit: 225 pins over 320 ps after round 2 of the top, the scan enable at
+# the output buffer's tail clock gate at 1,039 ps (run signoff-top-eco-2).
+# On each signal net with a load over slew_limit (ps), one buffer drives
+# those loads from halfway between the driver and their centre. Returns the
+# number of buffers added.
+proc split_slow_nets {cell slew_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [tune_driver $net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $slew_limit} {
+        dict lappend groups [$net getName] $iterm
+      }
+    }
+  }
+  set added 0
+  dict for {net_name loads} $groups {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver ne ""} {
+      lassign [$driver getAvgXY] found dx dy
+    } else {
+      set bterm [lindex [$net getBTerms] 0]
+      if {$bterm eq ""} continue
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set sx 0
+    set sy 0
+    set names {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set x [expr {($dx + $sx / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($dy + $sy / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -location [list $x $y] \
+      -buffer_name eco_slew_$added -net_name eco_slew_net_$added
+    puts [format "eco: eco_slew_%d drives %d loads of %s from halfway" $added [llength $loads] $net_name]
+    incr added
+  }
+  tune_refresh_timer
+  return $added
 }
