@@ -24,10 +24,9 @@ ECO_SAMPLER_FROZEN_LEF ?= build/dcn_sampler/views/dcn_sampler.lef
 # extracted wire, since round 1 left misses that no repair move reaches
 # (run signoff-top-eco-1). Round 3 works on round 2's extracted wire, on
 # which the cfg_clk registers behind the moved clock buffers have their
-# clock wire: stronger launch and capture registers, stronger drivers for
-# clock nets with slow edges, later clocks for capture registers with slack
-# after them, buffers for loads over the slew limit, then repair (run
-# signoff-top-eco-2 and sessions on round 2).
+# clock wire: stronger launch and capture registers, later clocks for
+# capture registers with slack after them, buffers for loads over the slew
+# limit, then repair (run signoff-top-eco-2 and sessions on round 2).
 ECO_ROUNDS_dcn_sampler ?= 7
 ECO_ROUNDS_dcn_top ?= 3
 ECO_HOLD_MARGIN ?= 5
@@ -74,9 +73,12 @@ ECO_UPGRADE_HOLD_PS ?= 10
 # The round in which clock-net drivers whose sinks see an edge slower than
 # ECO_CLOCK_SLEW_PS at the slow corner take the strongest legal clock buffer
 # (eco/eco_tune.tcl), or none: 70 ps at the slow corner stands for the
-# 60 ps limit at TT, which the ECO's sessions do not load
+# 60 ps limit at TT, which the ECO's sessions do not load. Not used: on the
+# top's round 3 it moved clock arrivals, hold repair then put buffers on
+# long data wires that the session read without wire, and one tree net's
+# routed wire went from 20 to 45 fF (run top-kit-eco-8: -710.3 ps)
 ECO_CLOCK_SLEW_ROUND_dcn_sampler ?= none
-ECO_CLOCK_SLEW_ROUND_dcn_top ?= 3
+ECO_CLOCK_SLEW_ROUND_dcn_top ?= none
 ECO_CLOCK_SLEW_PS ?= 70
 # The round in which registers that miss setup take a later clock, each
 # through up to ECO_SKEW_BUFFERS delay buffers (eco/eco_tune.tcl), or none
