@@ -70,8 +70,13 @@ Cause of the failure, read in the round's reports and in its layout:
   register file's write data at 85 um from its driver, where it drives
   70.3 fF at 590 ps of slew (470 ps). The session reads a new net without
   wire, so the buffer looked free there.
-* Hold at FF then fails on cfg_clk input registers behind the stronger
-  cfg_clk tree buffers (``wire16331`` 90 ps).
+* Hold at FF fails by 156.3 ps on a scan path into
+  ``u_registers.requant_bias[173]/SI``, whose clock passes
+  ``clkbuf_4_15__f_clk_regs`` (BUFx16f SLVT now) and then takes 230.5 ps
+  at FF to the next tree buffer: that net's wire went from 29.4 to
+  58.9 fF (round 2's extraction against the final one of this round).
+  Both tree nets whose wire doubled are among the 28 whose driver changed;
+  why the route of a stronger driver's net doubled was not found.
 
 Fix, in the next run (top-kit-eco-9): round 3 again without the
 clock-driver step. The clock slew misses stay open for a step that keeps
