@@ -75,8 +75,11 @@ Cause of the failure, read in the round's reports and in its layout:
   ``clkbuf_4_15__f_clk_regs`` (BUFx16f SLVT now) and then takes 230.5 ps
   at FF to the next tree buffer: that net's wire went from 29.4 to
   58.9 fF (round 2's extraction against the final one of this round).
-  Both tree nets whose wire doubled are among the 28 whose driver changed;
-  why the route of a stronger driver's net doubled was not found.
+  Both tree nets whose wire doubled are among the 28 whose driver changed.
+  Their routed length (odb, wire length) went from 128.5 to 322.7 um and
+  from 153.1 to 325.9 um, the first with global-route guides up to M7;
+  a third such net, ``clknet_4_8__leaf_clk_regs``, kept its 105.7 um. Why
+  the router took the longer routes was not found.
 
 Fix, in the next run (top-kit-eco-9): round 3 again without the
 clock-driver step. The clock slew misses stay open for a step that keeps
