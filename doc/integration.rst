@@ -323,7 +323,7 @@ Its views differ from the frozen ones in timing only (mean insertion 277.8
 ps at SS against 273.2 ps), and its abstract is the frozen one, byte for
 byte.
 
-The top takes two rounds. Round 1 (run top-kit-eco-5) moves its far-sink
+The top takes three rounds. Round 1 (run top-kit-eco-5) moves its far-sink
 clock buffers beside the tree, repairs slew, capacitance, setup and hold,
 then takes every wire off and routes the whole top again on the global
 route's guides, since a route of the changed nets alone stopped on pins
@@ -332,26 +332,35 @@ round 1's extracted wire, moves inputs of failing paths past hold buffers
 that another branch of their net needed (the core reset's branch into the
 partitions), moves the far-sink buffers to the middle of their wire, delays
 64 capture clocks by one buffer, puts 217 repeaters halfway along long
-wires of failing paths, repairs, and routes everything again. On the
-updated kit (sign-off runs signoff-top-eco-1 and signoff-top-eco-2):
+wires of failing paths, repairs, and routes everything again. Round 3 (run
+top-kit-eco-9), on round 2's extracted wire, gives 342 registers at the ends
+of failing paths a stronger drive or a faster flavour, gives 198 capture
+registers with slack after them a later clock through up to four delay
+buffers each (526 in all, port registers left alone), puts buffers on the
+loads of nets over 280 ps of slew, repairs and routes everything again. On
+the updated kit (sign-off runs signoff-top-eco-1 and signoff-top-eco-2 for
+rounds 1 and 2, and the negative slack from each round's final database;
+round 3's column is its final database's report, in the func mode at SS
+and FF, since no sign-off run was made on it):
 
-=====================================  =====================  =====================  =====================
-top, updated kit                       frozen database        after round 1          after round 2
-=====================================  =====================  =====================  =====================
-setup WNS, SS                          -257.9 ps              -198.6 ps, 412 endp.   -148.5 ps, 343 endp.
-hold WNS, SS / FF                      -44.8 / -34.5 ps       -12.9 / -7.9 ps        -16.7 / -36.8 ps
-data slew misses at SS                 741                    362                    225
-clock slew at TT                       not run                268.9 ps, 62 pins      84.8 ps, 38 pins
-port skew at SS                        not run                60.4 ps, 2 registers   58.9 ps, 2 registers
-banned cells                           0                      0                      0
-=====================================  =====================  =====================  =====================
+=====================================  =====================  =====================  =====================  =====================
+top, updated kit                       frozen database        after round 1          after round 2          after round 3
+=====================================  =====================  =====================  =====================  =====================
+setup WNS, SS                          -257.9 ps              -198.6 ps, 412 endp.   -148.5 ps, 343 endp.   -140.4 ps
+setup negative slack, SS               not read               -16.8 ns               -17.3 ns               -3.2 ns
+hold WNS, SS / FF                      -44.8 / -34.5 ps       -12.9 / -7.9 ps        -16.7 / -36.8 ps       -19.5 / -17.1 ps
+data slew misses at SS                 741                    362                    225                    105 (round's count)
+clock slew at TT                       not run                268.9 ps, 62 pins      84.8 ps, 38 pins       not run
+port skew at SS                        not run                60.4 ps, 2 registers   58.9 ps, 2 registers   not run
+banned cells                           0                      0                      0                      0
+=====================================  =====================  =====================  =====================  =====================
 
-The top's worst setup paths are now the partial adder's XOR chains into
-the requantizer and the weight store's read data: long wires and XOR
-depth, whose SLVT flavour the update bans. Its hold misses sit on cfg_clk
-registers of the AXI slave behind the far-sink buffers that round 2 moved,
-which its own session timed without their new clock wire; a repair round
-on round 2's extracted wire has not been run. The top does not sign off,
+The top's worst setup paths after round 3 are the register file's write
+data into the weight macros, through hold buffers that round 3's own hold
+repair put on long data wires (a BUFx2 driving 63.5 fF), then the partial
+adder's XOR chains into the requantizer and the weight store's read data:
+long wires and XOR depth, whose SLVT flavour the update bans. The top does
+not sign off,
 so the hand-off views of ``make handoff`` (from the ECO's databases by
 default) hold a partition that signs off and a top with the setup, hold,
 slew and clock misses above.
