@@ -340,18 +340,17 @@ buffers each (526 in all, port registers left alone), puts buffers on the
 loads of nets over 280 ps of slew, repairs and routes everything again. On
 the updated kit (sign-off runs signoff-top-eco-1 and signoff-top-eco-2 for
 rounds 1 and 2, and the negative slack from each round's final database;
-round 3's column is its final database's report, in the func mode at SS
-and FF, since no sign-off run was made on it):
+sign-off run signoff-top-eco-3 for round 3):
 
 =====================================  =====================  =====================  =====================  =====================
 top, updated kit                       frozen database        after round 1          after round 2          after round 3
 =====================================  =====================  =====================  =====================  =====================
-setup WNS, SS                          -257.9 ps              -198.6 ps, 412 endp.   -148.5 ps, 343 endp.   -140.4 ps
+setup WNS, SS                          -257.9 ps              -198.6 ps, 412 endp.   -148.5 ps, 343 endp.   -140.4 ps, 147 endp.
 setup negative slack, SS               not read               -16.8 ns               -17.3 ns               -3.2 ns
-hold WNS, SS / FF                      -44.8 / -34.5 ps       -12.9 / -7.9 ps        -16.7 / -36.8 ps       -19.5 / -17.1 ps
-data slew misses at SS                 741                    362                    225                    105 (round's count)
-clock slew at TT                       not run                268.9 ps, 62 pins      84.8 ps, 38 pins       not run
-port skew at SS                        not run                60.4 ps, 2 registers   58.9 ps, 2 registers   not run
+hold WNS, SS / FF                      -44.8 / -34.5 ps       -12.9 / -7.9 ps        -16.7 / -36.8 ps       -12.0 / -13.7 ps
+data slew misses at SS                 741                    362                    225                    105
+clock slew at TT                       not run                268.9 ps, 62 pins      84.8 ps, 38 pins       88.8 ps, 46 pins
+port skew at SS                        not run                60.4 ps, 2 registers   58.9 ps, 2 registers   56.8 ps, 2 registers
 banned cells                           0                      0                      0                      0
 =====================================  =====================  =====================  =====================  =====================
 

@@ -7,7 +7,7 @@ extraction (run top-kit-eco-7) and on the partition's views of run
 sampler-kit-eco-10, so that rounds 1 and 2 were not built again: round 3 on
 round 2's extracted wire. 01:21 to 03:22 for the round; the final stage and
 the GDS followed. It is run top-kit-eco-8 without the clock-driver step.
-No sign-off run was made on it in this session.
+Its sign-off is run signoff-top-eco-3 (SIGNOFF OPEN, 27 checks pass).
 
 .. image:: top-kit-eco-9.png
    :width: 400
