@@ -103,3 +103,4 @@ signoff-top-eco-2,f396686,dcn_top,signoff,-148.5,-16190,-53.7,,0,6704.8,,50650,"
 top-kit-eco-8,76a99eb,dcn_top,eco,-710.3,-36829.6,-156.3,,0,6913.8,73.0,52143,"round 3 (first version) on round 2: 342 stronger path registers, 28 stronger clock-net drivers, 508 capture-clock delay buffers on 208 registers, 506 buffers for slow loads, 459 hold buffers; 0 router violations; failed: the clock-driver step moved arrivals and hold repair put a BUFx2 85 um from its driver (-710.3 ps)"
 top-kit-eco-9,c0c41e7,dcn_top,eco,-140.4,-3213.7,-19.5,,0,6909.6,73.0,52121,"round 3 on round 2: 342 stronger path registers, 526 capture-clock delay buffers on 198 registers with 17 hold-leg buffers, 33 repeaters, 505 buffers for slow loads, 414 hold buffers; 0 router violations; setup -148.5 to -140.4 ps and TNS 17.3 to 3.2 ns, hold FF -36.8 to -17.1 ps (SS -19.5 ps on a scan input), slew misses 231 to 105; worst now hold buffers on long write-data wires"
 signoff-top-eco-3,df51d5b,dcn_top,signoff,-140.4,-3385,-27.3,,0,6909.6,,52121,"dcn_top_eco.toml on top-kit-eco-9 with the partition of sampler-kit-eco-10, -j 12, --record: SIGNOFF OPEN, 27 pass; slack, clocks and electrical open under their pending rows (setup -140.4 ps on 147 endpoints, hold -13.7 ps FF and -27.3 ps shift FF, clock slew 88.8 ps on 46 pins, port skew 56.8 ps, 105 slew pins); DRC, LVS, IR 1.67%, power 300.51 mW pass"
+own-checks-eco-3,92fff81,both,own checks,-151.2,,-22.7,,,,,,"make own-checks-eco on signoff-top-eco-3 and signoff-sampler-eco-6: all pass but flat timing (-151.2 ps flat on the core reset into u_sampler_0/rst_s0, -200.1 ps before round 3); IR sum 1.91% passes"
