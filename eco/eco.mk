@@ -27,8 +27,10 @@ ECO_SAMPLER_FROZEN_LEF ?= build/dcn_sampler/views/dcn_sampler.lef
 # clock wire: stronger launch and capture registers, later clocks for
 # capture registers with slack after them, buffers for loads over the slew
 # limit, then repair (run signoff-top-eco-2 and sessions on round 2).
+# Round 4 repairs on round 3's extracted wire, with the hold buffers of
+# failing paths gathered at their loads (run signoff-top-eco-3).
 ECO_ROUNDS_dcn_sampler ?= 7
-ECO_ROUNDS_dcn_top ?= 3
+ECO_ROUNDS_dcn_top ?= 4
 ECO_HOLD_MARGIN ?= 5
 # The incremental global route's passes against overflow: at the top each
 # pass took about 9 min over the 5,327 nets that the round changed, and 8 had
@@ -90,6 +92,13 @@ ECO_SKEW_BUFFERS ?= 4
 ECO_SLEW_SPLIT_ROUND_dcn_sampler ?= none
 ECO_SLEW_SPLIT_ROUND_dcn_top ?= 3
 ECO_SLEW_SPLIT_PS ?= 280
+# The round in which hold buffers on paths with less than
+# ECO_GATHER_SETUP_PS of setup slack, and every hold buffer that the round's
+# own repair adds, move to the loads that they drive (eco/eco_tune.tcl), or
+# none
+ECO_GATHER_ROUND_dcn_sampler ?= none
+ECO_GATHER_ROUND_dcn_top ?= 4
+ECO_GATHER_SETUP_PS ?= 20
 # Levels whose rounds route every net again on the global route's guides
 # (eco/eco.tcl): the top, where a route of the changed nets alone stopped with
 # DRT-1231 at pins of untouched registers (run top-kit-eco-3)
@@ -156,7 +165,7 @@ endef
 eco_from = $(if $(filter 1,$(2)),$(3),build/$(1)_eco/round_$(shell expr $(2) - 1)/$(1).odb)
 eco_spef = $(if $(filter 1,$(2)),build/$(1)_eco/extract/frozen.spef,build/$(1)_eco/round_$(shell expr $(2) - 1)/eco.spef)
 define eco_round
-$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) eco/eco_tune.tcl $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX))$(if $(filter 1,$(ECO_REROUTE_ALL_$(1))), ECO_REROUTE_ALL=1)$(if $(filter $(2),$(ECO_HOLD_BYPASS_ROUND_$(1))), ECO_HOLD_BYPASS=1)$(if $(filter $(2),$(ECO_WIRE_REPEAT_ROUND_$(1))), ECO_WIRE_REPEAT=$(ECO_WIRE_REPEAT_PS))$(if $(filter $(2),$(ECO_PULL_ROUND_$(1))), ECO_PULL=$(ECO_PULL_FRACTION))$(if $(filter $(2),$(ECO_SLOW_CAPTURE_ROUND_$(1))), ECO_SLOW_CAPTURE=1)$(if $(filter $(2),$(ECO_UPGRADE_ROUND_$(1))), ECO_UPGRADE_REGISTERS=$(ECO_UPGRADE_HOLD_PS))$(if $(filter $(2),$(ECO_CLOCK_SLEW_ROUND_$(1))), ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_PS))$(if $(filter $(2),$(ECO_SKEW_ROUND_$(1))), ECO_SKEW_CAPTURE=$(ECO_SKEW_BUFFERS))$(if $(filter $(2),$(ECO_SLEW_SPLIT_ROUND_$(1))), ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT_PS)))
+$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) eco/eco_tune.tcl $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX))$(if $(filter 1,$(ECO_REROUTE_ALL_$(1))), ECO_REROUTE_ALL=1)$(if $(filter $(2),$(ECO_HOLD_BYPASS_ROUND_$(1))), ECO_HOLD_BYPASS=1)$(if $(filter $(2),$(ECO_WIRE_REPEAT_ROUND_$(1))), ECO_WIRE_REPEAT=$(ECO_WIRE_REPEAT_PS))$(if $(filter $(2),$(ECO_PULL_ROUND_$(1))), ECO_PULL=$(ECO_PULL_FRACTION))$(if $(filter $(2),$(ECO_SLOW_CAPTURE_ROUND_$(1))), ECO_SLOW_CAPTURE=1)$(if $(filter $(2),$(ECO_UPGRADE_ROUND_$(1))), ECO_UPGRADE_REGISTERS=$(ECO_UPGRADE_HOLD_PS))$(if $(filter $(2),$(ECO_CLOCK_SLEW_ROUND_$(1))), ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_PS))$(if $(filter $(2),$(ECO_SKEW_ROUND_$(1))), ECO_SKEW_CAPTURE=$(ECO_SKEW_BUFFERS))$(if $(filter $(2),$(ECO_SLEW_SPLIT_ROUND_$(1))), ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT_PS))$(if $(filter $(2),$(ECO_GATHER_ROUND_$(1))), ECO_GATHER_HOLD=$(ECO_GATHER_SETUP_PS)))
 build/$(1)_eco/round_$(2)/eco.spef: build/$(1)_eco/round_$(2)/$(1).odb
 endef
 

@@ -117,7 +117,7 @@ global_route -start_incremental
 # the clock tuning, made once the router's incremental mode has started.
 set hold_bypassed 0
 set tune_steps {ECO_HOLD_BYPASS ECO_WIRE_REPEAT ECO_PULL ECO_SLOW_CAPTURE ECO_UPGRADE_REGISTERS ECO_CLOCK_SLEW
-  ECO_SKEW_CAPTURE ECO_SLEW_SPLIT}
+  ECO_SKEW_CAPTURE ECO_SLEW_SPLIT ECO_GATHER_HOLD}
 foreach step $tune_steps {
   if {[info exists ::env($step)]} {
     source eco/eco_tune.tcl
@@ -209,6 +209,13 @@ if {[info exists ::env(ECO_SLEW_SPLIT)]} {
   set slew_splits [split_slow_nets BUFx12f_ASAP7_75t_SL $::env(ECO_SLEW_SPLIT)]
   puts "eco: $slew_splits buffers for loads with a slow edge"
 }
+# Hold buffers of earlier rounds on paths with less than ECO_GATHER_HOLD ps
+# of setup slack gathered at their loads (eco/eco_tune.tcl), ahead of the
+# repair, which then sizes the cells that drive the wire again
+set gathered {}
+if {[info exists ::env(ECO_GATHER_HOLD)]} {
+  set gathered [gather_hold_buffers hold* 10 $::env(ECO_GATHER_HOLD)]
+}
 repair_design -verbose
 set restored 0
 foreach name [dict keys $clock_cells] {
@@ -248,6 +255,11 @@ if {[worst_slack min] < $::env(ECO_HOLD_MARGIN)} {
 }
 if {$hold_bypassed > 0} {
   puts "eco: [drop_bypassed_buffers] buffers that drove nothing removed"
+}
+# and this round's own hold buffers, every one, since the repair read their
+# nets without wire
+if {[info exists ::env(ECO_GATHER_HOLD)]} {
+  lappend gathered {*}[gather_hold_buffers hold* 10 all $before]
 }
 
 # Legalisation of new cells and of cells whose layout changed, every other
@@ -456,6 +468,6 @@ dict for {key value} $before_figures {
 write_stage_metrics [dict merge $metrics $after_figures [dict create banned_swaps $banned_swaps \
   far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned hold_buffers_bypassed $hold_bypassed wire_repeaters $repeaters registers_pulled [llength $pulled] clock_buffers_slowed $slowed \
   registers_upgraded [llength $upgraded] clock_buffers_strengthened [llength $clock_strengthened] \
-  capture_delay_buffers $capture_skewed slew_buffers $slew_splits \
+  capture_delay_buffers $capture_skewed slew_buffers $slew_splits hold_buffers_gathered [llength [lsort -unique $gathered]] \
   banned_relaid $layout_swaps cells_added $added cells_removed $removed cells_resized $relaid \
   flavour_swaps $flavour_swaps pin_swaps $rewired cells_moved $moved nets_rerouted [expr {$reroute_all ? $unwired : [dict size $touched]}] router_violations $violations]]

@@ -721,3 +721,87 @@ proc split_slow_nets {cell slew_limit} {
   tune_refresh_timer
   return $added
 }
+
+# Hold buffers gathered at their loads
+# Hold repair puts each buffer halfway between the driver and the path's
+# load and, in the round's session, reads the nets that it makes without
+# wire, so a BUFx2 can end up driving most of a long wire: after the top's
+# round 3, hold26133 drove 63.5 fF at 523 ps of slew on the write data into
+# weight macro 3, the worst path of run signoff-top-eco-3 (-140.4 ps). Each
+# buffer whose name matches the pattern, whose output drives no port and
+# whose loads' centre lies more than min_um from it moves nine tenths of the
+# way from the driver of its input to that centre, so that the cell ahead of
+# it, which was sized for the wire, drives the wire again and the buffer
+# drives its loads over a short one. Only buffers with less than
+# setup_reserve ps of setup slack at their output are moved, or every one
+# when setup_reserve is "all". A chain of such buffers gathers at its loads
+# over the passes, the last buffer first. Buffers named in the dict skip
+# stay. Legalisation follows in the round. Returns the names of the buffers
+# moved.
+proc gather_hold_buffers {pattern min_um setup_reserve {skip {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved [dict create]
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set count 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match $pattern $name] || [dict exists $skip $name] || ![tune_is_buffer $inst]} continue
+      set output [$inst findITerm Y]
+      set input [$inst findITerm A]
+      if {$output eq "NULL" || $input eq "NULL"} continue
+      set out_net [$output getNet]
+      set in_net [$input getNet]
+      if {$out_net eq "NULL" || $in_net eq "NULL" || [llength [$out_net getBTerms]] > 0} continue
+      if {$setup_reserve ne "all" && ![dict exists $moved $name]} {
+        set slack [get_property [get_pins $name/Y] slack_max]
+        if {![string is double -strict $slack] || $slack >= $setup_reserve} continue
+      }
+      set sx 0
+      set sy 0
+      set loads 0
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr loads
+      }
+      if {$loads == 0} continue
+      set cx [expr {$sx / $loads}]
+      set cy [expr {$sy / $loads}]
+      # the driver of the input net: a cell's output or an input port
+      set dx ""
+      foreach iterm [$in_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found dx dy
+        }
+      }
+      if {$dx eq ""} {
+        set bterm [lindex [$in_net getBTerms] 0]
+        if {$bterm eq ""} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set master [$inst getMaster]
+      lassign [$inst getLocation] x y
+      set bx [expr {$x + [$master getWidth] / 2}]
+      set by [expr {$y + [$master getHeight] / 2}]
+      set tx [expr {round($dx + 0.9 * ($cx - $dx))}]
+      set ty [expr {round($dy + 0.9 * ($cy - $dy))}]
+      if {abs($cx - $bx) + abs($cy - $by) <= $min_um * $dbu || abs($tx - $bx) + abs($ty - $by) <= $min_um * $dbu} continue
+      $inst setLocation [expr {$tx - [$master getWidth] / 2}] [expr {$ty - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      dict set moved $name 1
+      incr count
+    }
+    if {$count == 0} break
+  }
+  puts "eco: [dict size $moved] hold buffers gathered at their loads"
+  tune_refresh_timer
+  return [dict keys $moved]
+}
