@@ -97,8 +97,16 @@ ECO_SLEW_SPLIT_PS ?= 280
 # own repair adds, move to the loads that they drive (eco/eco_tune.tcl), or
 # none
 ECO_GATHER_ROUND_dcn_sampler ?= none
-ECO_GATHER_ROUND_dcn_top ?= 4
+ECO_GATHER_ROUND_dcn_top ?= 4 5
 ECO_GATHER_SETUP_PS ?= 20
+# The round in which clock buffers whose sinks see an edge slower than
+# ECO_CLOCK_RELIEVE_PS at the slow corner move toward those sinks, or the
+# ECO's small clock delay buffers among them take BUFx6f (eco/eco_tune.tcl),
+# or none; as with ECO_CLOCK_SLEW_PS, 70 ps at the slow corner stands for
+# the 60 ps limit at TT
+ECO_CLOCK_RELIEVE_ROUND_dcn_sampler ?= none
+ECO_CLOCK_RELIEVE_ROUND_dcn_top ?= 5
+ECO_CLOCK_RELIEVE_PS ?= 70
 # Levels whose rounds route every net again on the global route's guides
 # (eco/eco.tcl): the top, where a route of the changed nets alone stopped with
 # DRT-1231 at pins of untouched registers (run top-kit-eco-3)
@@ -165,7 +173,7 @@ endef
 eco_from = $(if $(filter 1,$(2)),$(3),build/$(1)_eco/round_$(shell expr $(2) - 1)/$(1).odb)
 eco_spef = $(if $(filter 1,$(2)),build/$(1)_eco/extract/frozen.spef,build/$(1)_eco/round_$(shell expr $(2) - 1)/eco.spef)
 define eco_round
-$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) eco/eco_tune.tcl $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX))$(if $(filter 1,$(ECO_REROUTE_ALL_$(1))), ECO_REROUTE_ALL=1)$(if $(filter $(2),$(ECO_HOLD_BYPASS_ROUND_$(1))), ECO_HOLD_BYPASS=1)$(if $(filter $(2),$(ECO_WIRE_REPEAT_ROUND_$(1))), ECO_WIRE_REPEAT=$(ECO_WIRE_REPEAT_PS))$(if $(filter $(2),$(ECO_PULL_ROUND_$(1))), ECO_PULL=$(ECO_PULL_FRACTION))$(if $(filter $(2),$(ECO_SLOW_CAPTURE_ROUND_$(1))), ECO_SLOW_CAPTURE=1)$(if $(filter $(2),$(ECO_UPGRADE_ROUND_$(1))), ECO_UPGRADE_REGISTERS=$(ECO_UPGRADE_HOLD_PS))$(if $(filter $(2),$(ECO_CLOCK_SLEW_ROUND_$(1))), ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_PS))$(if $(filter $(2),$(ECO_SKEW_ROUND_$(1))), ECO_SKEW_CAPTURE=$(ECO_SKEW_BUFFERS))$(if $(filter $(2),$(ECO_SLEW_SPLIT_ROUND_$(1))), ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT_PS))$(if $(filter $(2),$(ECO_GATHER_ROUND_$(1))), ECO_GATHER_HOLD=$(ECO_GATHER_SETUP_PS)))
+$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) eco/eco_tune.tcl $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX))$(if $(filter 1,$(ECO_REROUTE_ALL_$(1))), ECO_REROUTE_ALL=1)$(if $(filter $(2),$(ECO_HOLD_BYPASS_ROUND_$(1))), ECO_HOLD_BYPASS=1)$(if $(filter $(2),$(ECO_WIRE_REPEAT_ROUND_$(1))), ECO_WIRE_REPEAT=$(ECO_WIRE_REPEAT_PS))$(if $(filter $(2),$(ECO_PULL_ROUND_$(1))), ECO_PULL=$(ECO_PULL_FRACTION))$(if $(filter $(2),$(ECO_SLOW_CAPTURE_ROUND_$(1))), ECO_SLOW_CAPTURE=1)$(if $(filter $(2),$(ECO_UPGRADE_ROUND_$(1))), ECO_UPGRADE_REGISTERS=$(ECO_UPGRADE_HOLD_PS))$(if $(filter $(2),$(ECO_CLOCK_SLEW_ROUND_$(1))), ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_PS))$(if $(filter $(2),$(ECO_SKEW_ROUND_$(1))), ECO_SKEW_CAPTURE=$(ECO_SKEW_BUFFERS))$(if $(filter $(2),$(ECO_SLEW_SPLIT_ROUND_$(1))), ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT_PS))$(if $(filter $(2),$(ECO_GATHER_ROUND_$(1))), ECO_GATHER_HOLD=$(ECO_GATHER_SETUP_PS))$(if $(filter $(2),$(ECO_CLOCK_RELIEVE_ROUND_$(1))), ECO_CLOCK_RELIEVE=$(ECO_CLOCK_RELIEVE_PS)))
 build/$(1)_eco/round_$(2)/eco.spef: build/$(1)_eco/round_$(2)/$(1).odb
 endef
 

@@ -117,7 +117,7 @@ global_route -start_incremental
 # the clock tuning, made once the router's incremental mode has started.
 set hold_bypassed 0
 set tune_steps {ECO_HOLD_BYPASS ECO_WIRE_REPEAT ECO_PULL ECO_SLOW_CAPTURE ECO_UPGRADE_REGISTERS ECO_CLOCK_SLEW
-  ECO_SKEW_CAPTURE ECO_SLEW_SPLIT ECO_GATHER_HOLD}
+  ECO_SKEW_CAPTURE ECO_SLEW_SPLIT ECO_GATHER_HOLD ECO_CLOCK_RELIEVE}
 foreach step $tune_steps {
   if {[info exists ::env($step)]} {
     source eco/eco_tune.tcl
@@ -180,6 +180,15 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   puts "eco: [llength $clock_strengthened] clock buffers to a stronger drive"
 }
 
+# Clock buffers whose sinks see an edge slower than ECO_CLOCK_RELIEVE (ps,
+# slow corner) moved toward those sinks, or the ECO's small clock delay
+# buffers among them made stronger (eco/eco_tune.tcl); like the stronger
+# drivers above, they keep their new layout after slew repair (below)
+set relieved {}
+if {[info exists ::env(ECO_CLOCK_RELIEVE)]} {
+  set relieved [relieve_clock_slew $::env(ECO_CLOCK_RELIEVE) 15 120]
+}
+
 # Later capture clocks, a register at a time, up to ECO_SKEW_CAPTURE delay
 # buffers each and three buffers on hold legs that the setup path does not
 # pass (eco/eco_tune.tcl); the hold that each register keeps at its data
@@ -219,7 +228,8 @@ if {[info exists ::env(ECO_GATHER_HOLD)]} {
 repair_design -verbose
 set restored 0
 foreach name [dict keys $clock_cells] {
-  if {![dict exists $before $name] || $name in $pulled || $name in $upgraded || $name in $clock_strengthened} continue
+  if {![dict exists $before $name] || $name in $pulled || $name in $upgraded || $name in $clock_strengthened
+      || $name in $relieved} continue
   set inst [$block findInst $name]
   set old [lindex [dict get $before $name] 0]
   if {[same_layout $old [[$inst getMaster] getName]]} continue
@@ -469,5 +479,6 @@ write_stage_metrics [dict merge $metrics $after_figures [dict create banned_swap
   far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned hold_buffers_bypassed $hold_bypassed wire_repeaters $repeaters registers_pulled [llength $pulled] clock_buffers_slowed $slowed \
   registers_upgraded [llength $upgraded] clock_buffers_strengthened [llength $clock_strengthened] \
   capture_delay_buffers $capture_skewed slew_buffers $slew_splits hold_buffers_gathered [llength [lsort -unique $gathered]] \
+  clock_buffers_relieved [llength $relieved] \
   banned_relaid $layout_swaps cells_added $added cells_removed $removed cells_resized $relaid \
   flavour_swaps $flavour_swaps pin_swaps $rewired cells_moved $moved nets_rerouted [expr {$reroute_all ? $unwired : [dict size $touched]}] router_violations $violations]]

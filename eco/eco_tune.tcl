@@ -805,3 +805,127 @@ proc gather_hold_buffers {pattern min_um setup_reserve {skip {}}} {
   tune_refresh_timer
   return [dict keys $moved]
 }
+
+# Clock buffers brought to the sinks whose edge they make slow
+# On round 3 of the top, 46 clock pins were over the 60 ps limit at TT (run
+# signoff-top-eco-3), behind clock buffers that drive their sinks over a
+# long wire: cts_far_buf_0 sat 65 um from the two AXI read-data registers
+# that it clocks (88.8 ps at TT), and delaybuf_1_clk drove four leaf buffers
+# 100 um away at 174 ps of slew at the slow corner, which put 103 ps into
+# the leaf buffer that clocks the late port registers out_valid and
+# tail_valid. Giving such drivers the strongest clock buffer moved arrivals
+# and sent tree nets on detours (run top-kit-eco-8), so here each buffer on
+# the clock network whose sinks see more than slew_ps at the slow corner,
+# whose sinks' centre lies more than min_um from it, whose input net feeds
+# at most two other pins and whose part of the tree ends in at most
+# max_registers clock pins of registers, gates and macros, moves to min_um
+# short of that centre on the line from the driver of its input: the wire
+# moves ahead of the buffer, where a single pin loads it. The bound keeps
+# the arrivals that the move changes to a few leaves (in a session on round
+# 3, 22 buffers qualified without it, among them mid-tree buffers above
+# hundreds of registers). BUFx2 to BUFx4 drivers of such sinks (the
+# ECO's own clock delay buffers) take BUFx6f in their flavour instead, which
+# keeps their place. Returns the names of the buffers moved or resized.
+# Clock pins below a clock net, through buffers; a partition's clock pin
+# counts 10,000, since it clocks the partition's registers and ports (the
+# kit's memories, whose views are named fake*, count one)
+proc tune_clock_subtree_sinks {net depth} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fake* [$master getName]]} {
+      incr count 10000
+    } elseif {[is_clock_buffer_cell $inst] && $depth < 12} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        incr count [tune_clock_subtree_sinks $below [expr {$depth + 1}]]
+      }
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+proc relieve_clock_slew {slew_ps min_um max_registers} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed {}
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_net_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {![is_clock_buffer_cell $inst]} continue
+    set worst 0
+    set sx 0
+    set sy 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      lassign [$iterm getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr sinks
+    }
+    if {$sinks == 0 || $worst <= $slew_ps} continue
+    lappend candidates [list $inst [expr {$sx / $sinks}] [expr {$sy / $sinks}] $worst]
+  }
+  foreach candidate $candidates {
+    lassign $candidate inst cx cy worst
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUFx([234])_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
+      set stronger BUFx6f_ASAP7_75t_$flavour
+      if {[$db findMaster $stronger] eq "NULL" || [flow_dont_use $stronger]} continue
+      $inst swapMaster [$db findMaster $stronger]
+      lappend changed $name
+      puts [format "eco: clock buffer %s from %s to %s, %.1f ps at its sinks" $name $master $stronger $worst]
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] + [llength [$input getBTerms]] > 4} continue
+    set registers [tune_clock_subtree_sinks [[$inst findITerm Y] getNet] 0]
+    if {$registers > $max_registers} continue
+    set upstream [clock_net_driver $input]
+    if {$upstream ne ""} {
+      lassign [$upstream getAvgXY] found ix iy
+    } else {
+      set bterm [lindex [$input getBTerms] 0]
+      if {$bterm eq ""} continue
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set ix [expr {([$box xMin] + [$box xMax]) / 2}]
+      set iy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign [$inst getLocation] x y
+    set bx [expr {$x + $width / 2}]
+    set by [expr {$y + $height / 2}]
+    if {abs($cx - $bx) + abs($cy - $by) <= $min_um * $dbu} continue
+    set span [expr {hypot($cx - $ix, $cy - $iy)}]
+    if {$span <= $min_um * $dbu} continue
+    set keep [expr {$min_um * $dbu / $span}]
+    set tx [expr {round($cx + ($ix - $cx) * $keep)}]
+    set ty [expr {round($cy + ($iy - $cy) * $keep)}]
+    $inst setLocation [expr {$tx - $width / 2}] [expr {$ty - $height / 2}]
+    $inst setPlacementStatus PLACED
+    lappend changed $name
+    puts [format "eco: clock buffer %s moved %.1f um toward its %d sinks (%d clock pins below), %.1f ps at them" \
+      $name [expr {(abs($tx - $bx) + abs($ty - $by)) / double($dbu)}] \
+      [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}] $registers $worst]
+  }
+  puts "eco: [llength $changed] clock buffers moved toward their sinks or resized"
+  tune_refresh_timer
+  return $changed
+}
