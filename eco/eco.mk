@@ -103,9 +103,12 @@ ECO_GATHER_SETUP_PS ?= 20
 # ECO_CLOCK_RELIEVE_PS at the slow corner move toward those sinks, or the
 # ECO's small clock delay buffers among them take BUFx6f (eco/eco_tune.tcl),
 # or none; as with ECO_CLOCK_SLEW_PS, 70 ps at the slow corner stands for
-# the 60 ps limit at TT
+# the 60 ps limit at TT. Not used: as the top's round 5, with repair in the
+# same round, it moved the partial adder's capture clock and read -151.0 ps
+# of setup and -32.4 ps of hold once routed (run top-kit-eco-11), since the
+# round's session reads the moved buffers' nets without wire
 ECO_CLOCK_RELIEVE_ROUND_dcn_sampler ?= none
-ECO_CLOCK_RELIEVE_ROUND_dcn_top ?= 5
+ECO_CLOCK_RELIEVE_ROUND_dcn_top ?= none
 ECO_CLOCK_RELIEVE_PS ?= 70
 # Levels whose rounds route every net again on the global route's guides
 # (eco/eco.tcl): the top, where a route of the changed nets alone stopped with

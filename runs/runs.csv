@@ -105,3 +105,4 @@ top-kit-eco-9,c0c41e7,dcn_top,eco,-140.4,-3213.7,-19.5,,0,6909.6,73.0,52121,"rou
 signoff-top-eco-3,df51d5b,dcn_top,signoff,-140.4,-3385,-27.3,,0,6909.6,,52121,"dcn_top_eco.toml on top-kit-eco-9 with the partition of sampler-kit-eco-10, -j 12, --record: SIGNOFF OPEN, 27 pass; slack, clocks and electrical open under their pending rows (setup -140.4 ps on 147 endpoints, hold -13.7 ps FF and -27.3 ps shift FF, clock slew 88.8 ps on 46 pins, port skew 56.8 ps, 105 slew pins); DRC, LVS, IR 1.67%, power 300.51 mW pass"
 own-checks-eco-3,92fff81,both,own checks,-151.2,,-22.7,,,,,,"make own-checks-eco on signoff-top-eco-3 and signoff-sampler-eco-6: all pass but flat timing (-151.2 ps flat on the core reset into u_sampler_0/rst_s0, -200.1 ps before round 3); IR sum 1.91% passes"
 top-kit-eco-10,8cbdfad,dcn_top,eco,-121.0,-1263.4,-1.1,,1,6923.6,73.0,52285,"round 4 on round 3: 15 hold buffers gathered at their loads (9 before repair with less than 20 ps of setup slack after them, 6 of its own), repair (37 slew buffers, 114 resized, 127 hold buffers); 1 router violation (M3 spacing to weight macro 0); setup -140.4 to -121.0 ps and TNS 3.2 to 1.3 ns, hold SS +7.3 ps and FF -1.1 ps, slew misses 105 to 43; worst now the partial adder's XOR chain into low_carry[3]"
+top-kit-eco-11,8e71c04,dcn_top,eco,-151.0,-2370.2,-32.4,,0,6926.4,73.0,52319,"round 5 on round 4 (failed, no final stage): 8 clock buffers moved toward sinks with slow edges and 3 clock delay buffers to BUFx6f, then repair; 0 router violations; round extraction setup -121.0 to -151.0 ps and hold SS +7.3 to -32.4 ps (1.9 ns in all) on the partial adder capture registers behind a moved buffer; round 4 stays the database"
