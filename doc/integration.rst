@@ -323,7 +323,7 @@ Its views differ from the frozen ones in timing only (mean insertion 277.8
 ps at SS against 273.2 ps), and its abstract is the frozen one, byte for
 byte.
 
-The top takes three rounds. Round 1 (run top-kit-eco-5) moves its far-sink
+The top takes four rounds. Round 1 (run top-kit-eco-5) moves its far-sink
 clock buffers beside the tree, repairs slew, capacitance, setup and hold,
 then takes every wire off and routes the whole top again on the global
 route's guides, since a route of the changed nets alone stopped on pins
@@ -337,28 +337,38 @@ top-kit-eco-9), on round 2's extracted wire, gives 342 registers at the ends
 of failing paths a stronger drive or a faster flavour, gives 198 capture
 registers with slack after them a later clock through up to four delay
 buffers each (526 in all, port registers left alone), puts buffers on the
-loads of nets over 280 ps of slew, repairs and routes everything again. On
-the updated kit (sign-off runs signoff-top-eco-1 and signoff-top-eco-2 for
-rounds 1 and 2, and the negative slack from each round's final database;
-sign-off run signoff-top-eco-3 for round 3):
+loads of nets over 280 ps of slew, repairs and routes everything again.
+Round 4 (run top-kit-eco-10), on round 3's extracted wire, moves the hold
+buffers of paths with less than 20 ps of setup slack, and the ones that its
+own hold repair adds, to the loads that they drive, so that the cell ahead
+of each drives the long wire; it repairs and routes everything again. On
+the updated kit (sign-off runs signoff-top-eco-1 to signoff-top-eco-4 for
+rounds 1 to 4, and the negative slack of rounds 1 and 2 from each round's
+final database):
 
-=====================================  =====================  =====================  =====================  =====================
-top, updated kit                       frozen database        after round 1          after round 2          after round 3
-=====================================  =====================  =====================  =====================  =====================
-setup WNS, SS                          -257.9 ps              -198.6 ps, 412 endp.   -148.5 ps, 343 endp.   -140.4 ps, 147 endp.
-setup negative slack, SS               not read               -16.8 ns               -17.3 ns               -3.2 ns
-hold WNS, SS / FF                      -44.8 / -34.5 ps       -12.9 / -7.9 ps        -16.7 / -36.8 ps       -12.0 / -13.7 ps
-data slew misses at SS                 741                    362                    225                    105
-clock slew at TT                       not run                268.9 ps, 62 pins      84.8 ps, 38 pins       88.8 ps, 46 pins
-port skew at SS                        not run                60.4 ps, 2 registers   58.9 ps, 2 registers   56.8 ps, 2 registers
-banned cells                           0                      0                      0                      0
-=====================================  =====================  =====================  =====================  =====================
+=====================================  =====================  =====================  =====================  =====================  =====================
+top, updated kit                       frozen database        after round 1          after round 2          after round 3          after round 4
+=====================================  =====================  =====================  =====================  =====================  =====================
+setup WNS, SS                          -257.9 ps              -198.6 ps, 412 endp.   -148.5 ps, 343 endp.   -140.4 ps, 147 endp.   -121.0 ps, 45 endp.
+setup negative slack, SS               not read               -16.8 ns               -17.3 ns               -3.4 ns                -1.4 ns
+hold WNS, SS / FF                      -44.8 / -34.5 ps       -12.9 / -7.9 ps        -16.7 / -36.8 ps       -12.0 / -13.7 ps       met / -1.1 ps
+hold WNS in shift, FF                  not run                -18.4 ps               -53.7 ps               -27.3 ps               -20.9 ps
+data slew misses at SS                 741                    362                    225                    105                    43
+clock slew at TT                       not run                268.9 ps, 62 pins      84.8 ps, 38 pins       88.8 ps, 46 pins       88.3 ps, 51 pins
+port skew at SS                        not run                60.4 ps, 2 registers   58.9 ps, 2 registers   56.8 ps, 2 registers   58.2 ps, 2 registers
+router violations                      0                      0                      0                      0                      1 (M3 spacing)
+banned cells                           0                      0                      0                      0                      0
+=====================================  =====================  =====================  =====================  =====================  =====================
 
-The top's worst setup paths after round 3 are the register file's write
-data into the weight macros, through hold buffers that round 3's own hold
-repair put on long data wires (a BUFx2 driving 63.5 fF), then the partial
-adder's XOR chains into the requantizer and the weight store's read data:
-long wires and XOR depth, whose SLVT flavour the update bans. The top does
+After round 3 the worst setup paths were the register file's write data
+into the weight macros, through hold buffers that round 3's own hold
+repair put on long data wires (a BUFx2 driving 63.5 fF). After round 4
+they are the partial adder's XOR chains (five XNOR2 in LVT, whose SLVT
+flavour the update bans, launched late through the capture clock gate),
+the ``guide_valid`` input into the offset head's position registers and
+the guide intake. Round 4 left one metal spacing on M3 between
+``feat_beat[106]`` and weight macro 0, which its router did not clear and
+the sign-off's routing check reads. The top does
 not sign off,
 so the hand-off views of ``make handoff`` (from the ECO's databases by
 default) hold a partition that signs off and a top with the setup, hold,
