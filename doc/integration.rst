@@ -93,9 +93,12 @@ figure                                     SS        TT        FF        run
 =========================================  ========  ========  ========  =========================================
 top, mean ``clk`` insertion (frozen)       686.5 ps  523.0 ps  430.7 ps  hand-off views of top-route-5
 top, mean ``cfg_clk`` insertion (frozen)   758.6 ps  573.1 ps  468.5 ps  hand-off views of top-route-5
+top, mean ``clk`` insertion (ECO)          698.2 ps  531.7 ps  437.7 ps  hand-off views of top-kit-eco-10
+top, mean ``cfg_clk`` insertion (ECO)      776.8 ps  588.7 ps  482.8 ps  hand-off views of top-kit-eco-10
 partition, mean insertion (frozen)         273.2 ps  207.2 ps  168.9 ps  views of sampler-route-7
 partition, mean insertion (ECO)            277.8 ps  210.6 ps  171.7 ps  views of sampler-kit-eco-10
 top, port register skew (limit 45.5 ps)    54.2 ps   55.6 ps   54.6 ps   signoff-top-3, open
+top, port register skew (ECO)              58.2 ps   60.2 ps   58.8 ps   signoff-top-eco-4, open
 partition, port register skew (frozen)     97.0 ps   84.0 ps   75.7 ps   signoff-sampler-6, open
 =========================================  ========  ========  ========  =========================================
 
@@ -371,5 +374,5 @@ the guide intake. Round 4 left one metal spacing on M3 between
 the sign-off's routing check reads. The top does
 not sign off,
 so the hand-off views of ``make handoff`` (from the ECO's databases by
-default) hold a partition that signs off and a top with the setup, hold,
-slew and clock misses above.
+default, the top's from round 4) hold a partition that signs off and a top
+with the setup, hold, slew and clock misses above and the one M3 spacing.
