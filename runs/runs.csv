@@ -107,3 +107,4 @@ own-checks-eco-3,92fff81,both,own checks,-151.2,,-22.7,,,,,,"make own-checks-eco
 top-kit-eco-10,8cbdfad,dcn_top,eco,-121.0,-1263.4,-1.1,,1,6923.6,73.0,52285,"round 4 on round 3: 15 hold buffers gathered at their loads (9 before repair with less than 20 ps of setup slack after them, 6 of its own), repair (37 slew buffers, 114 resized, 127 hold buffers); 1 router violation (M3 spacing to weight macro 0); setup -140.4 to -121.0 ps and TNS 3.2 to 1.3 ns, hold SS +7.3 ps and FF -1.1 ps, slew misses 105 to 43; worst now the partial adder's XOR chain into low_carry[3]"
 top-kit-eco-11,8e71c04,dcn_top,eco,-151.0,-2370.2,-32.4,,0,6926.4,73.0,52319,"round 5 on round 4 (failed, no final stage): 8 clock buffers moved toward sinks with slow edges and 3 clock delay buffers to BUFx6f, then repair; 0 router violations; round extraction setup -121.0 to -151.0 ps and hold SS +7.3 to -32.4 ps (1.9 ns in all) on the partial adder capture registers behind a moved buffer; round 4 stays the database"
 signoff-top-eco-4,8e71c04,dcn_top,signoff,-121.0,-1357,-20.9,,0,6923.6,,52285,"dcn_top_eco.toml on top-kit-eco-10 with the partition of sampler-kit-eco-10, -j 5, --record: SIGNOFF FAIL, 26 pass; slack failed on three hold rows with nothing left under them (removed after) and routing on one M3 spacing between feat_beat[106] and weight macro 0 (listed after); setup -121.0 ps on 45 endpoints, hold met at SS and TT, -1.1 ps FF, -20.9 ps shift FF, clock slew 88.3 ps on 51 pins, port skew 58.2 ps, 43 slew pins; DRC, LVS, IR 1.67%, power 300.50 mW pass"
+own-checks-eco-4,8e71c04,both,own checks,-121.0,,-1.1,,,,,,"make own-checks-eco on signoff-top-eco-4 and signoff-sampler-eco-6: all pass but flat timing (-121.0 ps flat at SS, the same as the top alone; -151.2 ps after round 3); IR sum 1.91% passes"

@@ -59,3 +59,9 @@ of round 3: the far-sink buffer of the AXI read-data registers, and
 ``out_valid`` and ``tail_valid`` on one late leaf. The spacing is between
 ``feat_beat[106]`` and weight macro 0, the one violation that round 4's
 router left.
+
+After the rows were rewritten (commit 9806e42), ``signoff run
+signoff/dcn_top_eco.toml -j 4 --only slack,routing --out
+build/signoff-eco-top-rerun`` (11:06 to 11:42) read both checks OPEN:
+slack with 35 of 39 items passing, routing with 5 of 6. The whole run was
+not repeated, so this run's verdict stays FAIL.
