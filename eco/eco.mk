@@ -28,9 +28,15 @@ ECO_SAMPLER_FROZEN_LEF ?= build/dcn_sampler/views/dcn_sampler.lef
 # capture registers with slack after them, buffers for loads over the slew
 # limit, then repair (run signoff-top-eco-2 and sessions on round 2).
 # Round 4 repairs on round 3's extracted wire, with the hold buffers of
-# failing paths gathered at their loads (run signoff-top-eco-3).
+# failing paths gathered at their loads (run signoff-top-eco-3). Round 5
+# gives the clock buffers ahead of the last misses' launch registers, of the
+# late port registers and of slow clock nets a faster flavour of the same
+# layout, puts repeaters on the long wires and buffers on the slow edges that
+# are left, gives the AXI inputs the shift mode's hold margin, and repairs
+# (run signoff-top-eco-4). A round that moved clock buffers and repaired in
+# the same session failed (run top-kit-eco-11).
 ECO_ROUNDS_dcn_sampler ?= 7
-ECO_ROUNDS_dcn_top ?= 4
+ECO_ROUNDS_dcn_top ?= 5
 ECO_HOLD_MARGIN ?= 5
 # The incremental global route's passes against overflow: at the top each
 # pass took about 9 min over the 5,327 nets that the round changed, and 8 had
@@ -54,7 +60,7 @@ ECO_HOLD_BYPASS_ROUND_dcn_top ?= 2
 # (eco/eco_tune.tcl), or none: on round 1 of the top, 253 wires of the
 # failing paths took 40 ps or more, up to 221 ps
 ECO_WIRE_REPEAT_ROUND_dcn_sampler ?= none
-ECO_WIRE_REPEAT_ROUND_dcn_top ?= 2 3
+ECO_WIRE_REPEAT_ROUND_dcn_top ?= 2 3 5
 ECO_WIRE_REPEAT_PS ?= 40
 # The round in which capture registers of failing paths move toward the
 # driver of their data input (ECO_PULL_FRACTION of the way) with their
@@ -70,7 +76,7 @@ ECO_SLOW_CAPTURE_ROUND_dcn_top ?= none
 # stronger drive or a faster flavour, keeping ECO_UPGRADE_HOLD_PS of hold
 # where they had more (eco/eco_tune.tcl), or none
 ECO_UPGRADE_ROUND_dcn_sampler ?= none
-ECO_UPGRADE_ROUND_dcn_top ?= 3
+ECO_UPGRADE_ROUND_dcn_top ?= 3 5
 ECO_UPGRADE_HOLD_PS ?= 10
 # The round in which clock-net drivers whose sinks see an edge slower than
 # ECO_CLOCK_SLEW_PS at the slow corner take the strongest legal clock buffer
@@ -90,7 +96,7 @@ ECO_SKEW_BUFFERS ?= 4
 # The round in which the loads of each net over ECO_SLEW_SPLIT_PS get a
 # buffer of their own (eco/eco_tune.tcl), or none; the limit is 320 ps
 ECO_SLEW_SPLIT_ROUND_dcn_sampler ?= none
-ECO_SLEW_SPLIT_ROUND_dcn_top ?= 3
+ECO_SLEW_SPLIT_ROUND_dcn_top ?= 3 5
 ECO_SLEW_SPLIT_PS ?= 280
 # The round in which hold buffers on paths with less than
 # ECO_GATHER_SETUP_PS of setup slack, and every hold buffer that the round's
@@ -103,13 +109,30 @@ ECO_GATHER_SETUP_PS ?= 20
 # ECO_CLOCK_RELIEVE_PS at the slow corner move toward those sinks, or the
 # ECO's small clock delay buffers among them take BUFx6f (eco/eco_tune.tcl),
 # or none; as with ECO_CLOCK_SLEW_PS, 70 ps at the slow corner stands for
-# the 60 ps limit at TT. Not used: as the top's round 5, with repair in the
-# same round, it moved the partial adder's capture clock and read -151.0 ps
+# the 60 ps limit at TT. Not used: as the top's round 5 of run top-kit-eco-11,
+# with repair in the same round, it moved the partial adder's capture clock and read -151.0 ps
 # of setup and -32.4 ps of hold once routed (run top-kit-eco-11), since the
 # round's session reads the moved buffers' nets without wire
 ECO_CLOCK_RELIEVE_ROUND_dcn_sampler ?= none
 ECO_CLOCK_RELIEVE_ROUND_dcn_top ?= none
 ECO_CLOCK_RELIEVE_PS ?= 70
+# The round in which the clock buffers ahead of launch registers clocked
+# after their capture registers, and of port registers clocked more than
+# ECO_HASTEN_PORT_SKEW_PS after the mean arrival at the slow corner, take a
+# faster flavour of the same layout where every register below keeps its
+# setup and ECO_HASTEN_HOLD_PS of hold (eco/eco_tune.tcl), as do the clock
+# buffers whose sinks see an edge slower than ECO_CLOCK_SLEW_PS at the slow
+# corner, or none; the port skew limit is 45.5 ps
+ECO_HASTEN_ROUND_dcn_sampler ?= none
+ECO_HASTEN_ROUND_dcn_top ?= 5
+ECO_HASTEN_HOLD_PS ?= 6
+ECO_HASTEN_PORT_SKEW_PS ?= 40
+# The round in which the inputs timed from cfg_clk get ECO_SHIFT_HOLD_PS more
+# hold margin in the hold repair, the difference between the shift mode's
+# reference and the func mode's (35 to 48 ps, run signoff-top-eco-4), or none
+ECO_SHIFT_HOLD_ROUND_dcn_sampler ?= none
+ECO_SHIFT_HOLD_ROUND_dcn_top ?= 5
+ECO_SHIFT_HOLD_PS ?= 45
 # Levels whose rounds route every net again on the global route's guides
 # (eco/eco.tcl): the top, where a route of the changed nets alone stopped with
 # DRT-1231 at pins of untouched registers (run top-kit-eco-3)
@@ -176,7 +199,7 @@ endef
 eco_from = $(if $(filter 1,$(2)),$(3),build/$(1)_eco/round_$(shell expr $(2) - 1)/$(1).odb)
 eco_spef = $(if $(filter 1,$(2)),build/$(1)_eco/extract/frozen.spef,build/$(1)_eco/round_$(shell expr $(2) - 1)/eco.spef)
 define eco_round
-$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) eco/eco_tune.tcl $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX))$(if $(filter 1,$(ECO_REROUTE_ALL_$(1))), ECO_REROUTE_ALL=1)$(if $(filter $(2),$(ECO_HOLD_BYPASS_ROUND_$(1))), ECO_HOLD_BYPASS=1)$(if $(filter $(2),$(ECO_WIRE_REPEAT_ROUND_$(1))), ECO_WIRE_REPEAT=$(ECO_WIRE_REPEAT_PS))$(if $(filter $(2),$(ECO_PULL_ROUND_$(1))), ECO_PULL=$(ECO_PULL_FRACTION))$(if $(filter $(2),$(ECO_SLOW_CAPTURE_ROUND_$(1))), ECO_SLOW_CAPTURE=1)$(if $(filter $(2),$(ECO_UPGRADE_ROUND_$(1))), ECO_UPGRADE_REGISTERS=$(ECO_UPGRADE_HOLD_PS))$(if $(filter $(2),$(ECO_CLOCK_SLEW_ROUND_$(1))), ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_PS))$(if $(filter $(2),$(ECO_SKEW_ROUND_$(1))), ECO_SKEW_CAPTURE=$(ECO_SKEW_BUFFERS))$(if $(filter $(2),$(ECO_SLEW_SPLIT_ROUND_$(1))), ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT_PS))$(if $(filter $(2),$(ECO_GATHER_ROUND_$(1))), ECO_GATHER_HOLD=$(ECO_GATHER_SETUP_PS))$(if $(filter $(2),$(ECO_CLOCK_RELIEVE_ROUND_$(1))), ECO_CLOCK_RELIEVE=$(ECO_CLOCK_RELIEVE_PS)))
+$(call eco_stage,$(1),round_$(2),$(eco_from),eco/eco.tcl,$(eco_spef) eco/eco_tune.tcl $(4),$(5) ECO_SPEF=$(eco_spef) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_GROUTE_PASSES=$(ECO_GROUTE_PASSES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_FAR_CLOCK_PREFIX=$(if $(filter 1,$(2)),$(ECO_FAR_CLOCK_PREFIX),none)$(if $(filter $(2),$(ECO_TUNE_ROUND_$(1))), ECO_CLOCK_TUNE=$(ECO_FAR_CLOCK_PREFIX))$(if $(filter 1,$(ECO_REROUTE_ALL_$(1))), ECO_REROUTE_ALL=1)$(if $(filter $(2),$(ECO_HOLD_BYPASS_ROUND_$(1))), ECO_HOLD_BYPASS=1)$(if $(filter $(2),$(ECO_WIRE_REPEAT_ROUND_$(1))), ECO_WIRE_REPEAT=$(ECO_WIRE_REPEAT_PS))$(if $(filter $(2),$(ECO_PULL_ROUND_$(1))), ECO_PULL=$(ECO_PULL_FRACTION))$(if $(filter $(2),$(ECO_SLOW_CAPTURE_ROUND_$(1))), ECO_SLOW_CAPTURE=1)$(if $(filter $(2),$(ECO_UPGRADE_ROUND_$(1))), ECO_UPGRADE_REGISTERS=$(ECO_UPGRADE_HOLD_PS))$(if $(filter $(2),$(ECO_CLOCK_SLEW_ROUND_$(1))), ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW_PS))$(if $(filter $(2),$(ECO_SKEW_ROUND_$(1))), ECO_SKEW_CAPTURE=$(ECO_SKEW_BUFFERS))$(if $(filter $(2),$(ECO_SLEW_SPLIT_ROUND_$(1))), ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT_PS))$(if $(filter $(2),$(ECO_GATHER_ROUND_$(1))), ECO_GATHER_HOLD=$(ECO_GATHER_SETUP_PS))$(if $(filter $(2),$(ECO_CLOCK_RELIEVE_ROUND_$(1))), ECO_CLOCK_RELIEVE=$(ECO_CLOCK_RELIEVE_PS))$(if $(filter $(2),$(ECO_HASTEN_ROUND_$(1))), ECO_HASTEN_CLOCK=$(ECO_HASTEN_HOLD_PS) ECO_HASTEN_PORT_SKEW=$(ECO_HASTEN_PORT_SKEW_PS) ECO_HASTEN_SLEW=$(ECO_CLOCK_SLEW_PS))$(if $(filter $(2),$(ECO_SHIFT_HOLD_ROUND_$(1))), ECO_SHIFT_HOLD=cfg_clk:$(ECO_SHIFT_HOLD_PS)))
 build/$(1)_eco/round_$(2)/eco.spef: build/$(1)_eco/round_$(2)/$(1).odb
 endef
 

@@ -117,7 +117,7 @@ global_route -start_incremental
 # the clock tuning, made once the router's incremental mode has started.
 set hold_bypassed 0
 set tune_steps {ECO_HOLD_BYPASS ECO_WIRE_REPEAT ECO_PULL ECO_SLOW_CAPTURE ECO_UPGRADE_REGISTERS ECO_CLOCK_SLEW
-  ECO_SKEW_CAPTURE ECO_SLEW_SPLIT ECO_GATHER_HOLD ECO_CLOCK_RELIEVE}
+  ECO_SKEW_CAPTURE ECO_SLEW_SPLIT ECO_GATHER_HOLD ECO_CLOCK_RELIEVE ECO_HASTEN_CLOCK ECO_SHIFT_HOLD}
 foreach step $tune_steps {
   if {[info exists ::env($step)]} {
     source eco/eco_tune.tcl
@@ -160,6 +160,21 @@ set slowed 0
 if {[info exists ::env(ECO_SLOW_CAPTURE)]} {
   set slowed [slow_capture_clock_buffers [expr {$::env(ECO_HOLD_MARGIN) + 5}]]
   puts "eco: $slowed clock buffers swapped to a slower flavour"
+}
+
+# Faster flavours for the clock buffers ahead of launch registers clocked
+# after their capture registers, and of port registers clocked late
+# (ECO_HASTEN_CLOCK: the hold slack, ps, that the registers below each
+# buffer keep at their outputs where they had more; ECO_HASTEN_PORT_SKEW:
+# the lateness, ps after the mean arrival, that makes a port register a
+# target; ECO_HASTEN_SLEW: the edge at the slow corner, ps, that makes a
+# clock buffer's sinks a target; eco/eco_tune.tcl). The swaps keep each
+# buffer's layout.
+set hastened {}
+if {[info exists ::env(ECO_HASTEN_CLOCK)]} {
+  set hastened [hasten_clock_buffers [hasten_targets 1000 clk $::env(ECO_HASTEN_PORT_SKEW) $::env(ECO_HASTEN_SLEW)] \
+    $::env(ECO_HASTEN_CLOCK) 24]
+  puts "eco: [llength $hastened] clock buffers to a faster flavour"
 }
 
 # Registers at both ends of failing paths to a stronger drive or a faster
@@ -260,8 +275,18 @@ repair_timing -setup -sequence "vt_swap,sizeup" -skip_pin_swap -repair_tns 100 -
 foreach name [dict keys $clock_cells] {
   [$block findInst $name] setDoNotTouch 0
 }
+# Inputs that the shift mode times from an earlier reference than the func
+# mode get that difference as hold margin (ECO_SHIFT_HOLD: the clock and the
+# difference in ps as clock:ps; eco/eco_tune.tcl)
+set shift_lowered {}
+if {[info exists ::env(ECO_SHIFT_HOLD)]} {
+  set shift_lowered [lower_input_hold {*}[split $::env(ECO_SHIFT_HOLD) :]]
+}
 if {[worst_slack min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+if {[llength $shift_lowered] > 0} {
+  restore_input_hold
 }
 if {$hold_bypassed > 0} {
   puts "eco: [drop_bypassed_buffers] buffers that drove nothing removed"
@@ -479,6 +504,7 @@ write_stage_metrics [dict merge $metrics $after_figures [dict create banned_swap
   far_clock_buffers_moved [llength $far_mended] clock_cells_tuned $clock_tuned hold_buffers_bypassed $hold_bypassed wire_repeaters $repeaters registers_pulled [llength $pulled] clock_buffers_slowed $slowed \
   registers_upgraded [llength $upgraded] clock_buffers_strengthened [llength $clock_strengthened] \
   capture_delay_buffers $capture_skewed slew_buffers $slew_splits hold_buffers_gathered [llength [lsort -unique $gathered]] \
-  clock_buffers_relieved [llength $relieved] \
+  clock_buffers_relieved [llength $relieved] clock_buffers_hastened [llength $hastened] \
+  shift_hold_ports [llength $shift_lowered] \
   banned_relaid $layout_swaps cells_added $added cells_removed $removed cells_resized $relaid \
   flavour_swaps $flavour_swaps pin_swaps $rewired cells_moved $moved nets_rerouted [expr {$reroute_all ? $unwired : [dict size $touched]}] router_violations $violations]]
