@@ -108,3 +108,5 @@ top-kit-eco-10,8cbdfad,dcn_top,eco,-121.0,-1263.4,-1.1,,1,6923.6,73.0,52285,"rou
 top-kit-eco-11,8e71c04,dcn_top,eco,-151.0,-2370.2,-32.4,,0,6926.4,73.0,52319,"round 5 on round 4 (failed, no final stage): 8 clock buffers moved toward sinks with slow edges and 3 clock delay buffers to BUFx6f, then repair; 0 router violations; round extraction setup -121.0 to -151.0 ps and hold SS +7.3 to -32.4 ps (1.9 ns in all) on the partial adder capture registers behind a moved buffer; round 4 stays the database"
 signoff-top-eco-4,8e71c04,dcn_top,signoff,-121.0,-1357,-20.9,,0,6923.6,,52285,"dcn_top_eco.toml on top-kit-eco-10 with the partition of sampler-kit-eco-10, -j 5, --record: SIGNOFF FAIL, 26 pass; slack failed on three hold rows with nothing left under them (removed after) and routing on one M3 spacing between feat_beat[106] and weight macro 0 (listed after); setup -121.0 ps on 45 endpoints, hold met at SS and TT, -1.1 ps FF, -20.9 ps shift FF, clock slew 88.3 ps on 51 pins, port skew 58.2 ps, 43 slew pins; DRC, LVS, IR 1.67%, power 300.50 mW pass"
 own-checks-eco-4,8e71c04,both,own checks,-121.0,,-1.1,,,,,,"make own-checks-eco on signoff-top-eco-4 and signoff-sampler-eco-6: all pass but flat timing (-121.0 ps flat at SS, the same as the top alone; -151.2 ps after round 3); IR sum 1.91% passes"
+top-kit-eco-12,d53a50f,dcn_top,eco,-111.8,-654.4,0.1,,0,6969.0,73.0,52667,"round 5 on round 4: 22 clock buffers to a faster flavour of the same layout (launch registers of failing paths, late port registers, slow clock nets), 14 registers upgraded, 4 repeaters, 138 slew buffers, hold repair with the AXI inputs' shift-mode margin (287 hold buffers); 0 router violations; setup -121.0 to -111.8 ps and TNS 1.3 to 0.65 ns, hold SS +5.1 ps and FF +0.1 ps, slew misses 43 to 38; two paths worse through slew buffers that legalisation put beside their loads (write data into weight macro 3 +63.3 to -81.6 ps)"
+signoff-top-eco-5,d53a50f,dcn_top,signoff,-111.8,-680,0.06,,0,6969.0,,52667,"dcn_top_eco.toml on top-kit-eco-12 with the partition of sampler-kit-eco-10, -j 12, --record: SIGNOFF FAIL, 26 pass; slack, clocks and routing failed on five pending rows with nothing left under them (hold func FF, hold shift TT and FF, port skew SS, the M3 spacing; removed after); setup -111.8 ps on 24 endpoints (0.68 ns), hold met in both modes at SS, TT and FF (+0.06 ps at FF), clock slew 86.7 ps on 59 pins, port skew 40.3/48.1/51.5 ps, 37 slew pins; DRC, LVS, IR 1.67%, power 300.59 mW pass"
