@@ -93,17 +93,20 @@ figure                                     SS        TT        FF        run
 =========================================  ========  ========  ========  =========================================
 top, mean ``clk`` insertion (frozen)       686.5 ps  523.0 ps  430.7 ps  hand-off views of top-route-5
 top, mean ``cfg_clk`` insertion (frozen)   758.6 ps  573.1 ps  468.5 ps  hand-off views of top-route-5
-top, mean ``clk`` insertion (ECO)          698.2 ps  531.7 ps  437.7 ps  hand-off views of top-kit-eco-10
-top, mean ``cfg_clk`` insertion (ECO)      776.8 ps  588.7 ps  482.8 ps  hand-off views of top-kit-eco-10
+top, mean ``clk`` insertion (ECO)          699.3 ps  532.8 ps  438.8 ps  hand-off views of top-kit-eco-12
+top, mean ``cfg_clk`` insertion (ECO)      778.1 ps  590.6 ps  485.2 ps  hand-off views of top-kit-eco-12
 partition, mean insertion (frozen)         273.2 ps  207.2 ps  168.9 ps  views of sampler-route-7
 partition, mean insertion (ECO)            277.8 ps  210.6 ps  171.7 ps  views of sampler-kit-eco-10
 top, port register skew (limit 45.5 ps)    54.2 ps   55.6 ps   54.6 ps   signoff-top-3, open
-top, port register skew (ECO)              58.2 ps   60.2 ps   58.8 ps   signoff-top-eco-4, open
+top, port register skew (ECO)              40.3 ps   48.1 ps   51.5 ps   signoff-top-eco-5, open
 partition, port register skew (frozen)     97.0 ps   84.0 ps   75.7 ps   signoff-sampler-6, open
 =========================================  ========  ========  ========  =========================================
 
 The top's port registers miss the skew limit (5% of the period) on two
-registers of the output buffer, ``tail_valid`` the worst, and the frozen
+registers of the output buffer, ``out_valid`` and ``tail_valid`` on one
+leaf (on the ECO database after round 5 at TT and FF only: faster flavours
+of their leaf buffer and of the delay buffer ahead of it took them from
+58.2 to 40.3 ps at SS), and the frozen
 partition's on ``part_valid``, which the tree stage had hung behind a buffer
 one level below the other leaves. The kit-update ECO moves such buffers up a
 level and halfway along their wire. Both misses are listed in
@@ -344,35 +347,41 @@ loads of nets over 280 ps of slew, repairs and routes everything again.
 Round 4 (run top-kit-eco-10), on round 3's extracted wire, moves the hold
 buffers of paths with less than 20 ps of setup slack, and the ones that its
 own hold repair adds, to the loads that they drive, so that the cell ahead
-of each drives the long wire; it repairs and routes everything again. On
-the updated kit (sign-off runs signoff-top-eco-1 to signoff-top-eco-4 for
-rounds 1 to 4, and the negative slack of rounds 1 and 2 from each round's
-final database):
+of each drives the long wire; it repairs and routes everything again.
+Round 5 (run top-kit-eco-12), on round 4's extracted wire, gives the clock
+buffers ahead of the last misses' launch registers, of the two late port
+registers and of slow clock nets a faster flavour of the same layout (22
+buffers), upgrades 14 registers, puts repeaters and slew buffers on long
+and slow nets, repairs hold with the AXI inputs' minimum input delay 45 ps
+lower (the difference between the shift mode's budget reference and the
+func mode's), and routes everything again. On the updated kit (sign-off
+runs signoff-top-eco-1 to signoff-top-eco-5 for rounds 1 to 5, and the
+negative slack of rounds 1 and 2 from each round's final database):
 
-=====================================  =====================  =====================  =====================  =====================  =====================
-top, updated kit                       frozen database        after round 1          after round 2          after round 3          after round 4
-=====================================  =====================  =====================  =====================  =====================  =====================
-setup WNS, SS                          -257.9 ps              -198.6 ps, 412 endp.   -148.5 ps, 343 endp.   -140.4 ps, 147 endp.   -121.0 ps, 45 endp.
-setup negative slack, SS               not read               -16.8 ns               -17.3 ns               -3.4 ns                -1.4 ns
-hold WNS, SS / FF                      -44.8 / -34.5 ps       -12.9 / -7.9 ps        -16.7 / -36.8 ps       -12.0 / -13.7 ps       met / -1.1 ps
-hold WNS in shift, FF                  not run                -18.4 ps               -53.7 ps               -27.3 ps               -20.9 ps
-data slew misses at SS                 741                    362                    225                    105                    43
-clock slew at TT                       not run                268.9 ps, 62 pins      84.8 ps, 38 pins       88.8 ps, 46 pins       88.3 ps, 51 pins
-port skew at SS                        not run                60.4 ps, 2 registers   58.9 ps, 2 registers   56.8 ps, 2 registers   58.2 ps, 2 registers
-router violations                      0                      0                      0                      0                      1 (M3 spacing)
-banned cells                           0                      0                      0                      0                      0
-=====================================  =====================  =====================  =====================  =====================  =====================
+=====================================  =====================  =====================  =====================  =====================  =====================  =====================
+top, updated kit                       frozen database        after round 1          after round 2          after round 3          after round 4          after round 5
+=====================================  =====================  =====================  =====================  =====================  =====================  =====================
+setup WNS, SS                          -257.9 ps              -198.6 ps, 412 endp.   -148.5 ps, 343 endp.   -140.4 ps, 147 endp.   -121.0 ps, 45 endp.    -111.8 ps, 24 endp.
+setup negative slack, SS               not read               -16.8 ns               -17.3 ns               -3.4 ns                -1.4 ns                -0.7 ns
+hold WNS, SS / FF                      -44.8 / -34.5 ps       -12.9 / -7.9 ps        -16.7 / -36.8 ps       -12.0 / -13.7 ps       met / -1.1 ps          met / met
+hold WNS in shift, FF                  not run                -18.4 ps               -53.7 ps               -27.3 ps               -20.9 ps               met
+data slew misses at SS                 741                    362                    225                    105                    43                     37
+clock slew at TT                       not run                268.9 ps, 62 pins      84.8 ps, 38 pins       88.8 ps, 46 pins       88.3 ps, 51 pins       86.7 ps, 59 pins
+port skew at SS                        not run                60.4 ps, 2 registers   58.9 ps, 2 registers   56.8 ps, 2 registers   58.2 ps, 2 registers   met (TT 48.1 ps)
+router violations                      0                      0                      0                      0                      1 (M3 spacing)         0
+banned cells                           0                      0                      0                      0                      0                      0
+=====================================  =====================  =====================  =====================  =====================  =====================  =====================
 
 After round 3 the worst setup paths were the register file's write data
 into the weight macros, through hold buffers that round 3's own hold
-repair put on long data wires (a BUFx2 driving 63.5 fF). After round 4
+repair put on long data wires (a BUFx2 driving 63.5 fF). After round 5
 they are the partial adder's XOR chains (five XNOR2 in LVT, whose SLVT
-flavour the update bans, launched late through the capture clock gate),
-the ``guide_valid`` input into the offset head's position registers and
-the guide intake. Round 4 left one metal spacing on M3 between
-``feat_beat[106]`` and weight macro 0, which its router did not clear and
-the sign-off's routing check reads. The top does
-not sign off,
-so the hand-off views of ``make handoff`` (from the ECO's databases by
-default, the top's from round 4) hold a partition that signs off and a top
-with the setup, hold, slew and clock misses above and the one M3 spacing.
+flavour the update bans, between launch and capture clocks that share only
+the clock port, so that the timing derates take about 77 ps), the write
+data into weight macros 3 and 2 and one partial-adder select behind slew
+buffers of round 5 that legalisation put beside their loads, and the
+``guide_valid`` input into the offset head's position registers. Hold is
+met in both modes at every corner. The top does not sign off, so the
+hand-off views of ``make handoff`` (from the ECO's databases by default,
+the top's from round 5) hold a partition that signs off and a top with the
+setup, slew and clock misses above.

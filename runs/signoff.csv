@@ -40,16 +40,16 @@ dcn_top,synth_cells,37865
 dcn_top,timed_endpoints,25344
 dcn_top,wire_length_um,715327
 dcn_top_eco,bench_cycles_per_position,109.65
-dcn_top_eco,cell_area_um2,6923.65
+dcn_top_eco,cell_area_um2,6968.98
 dcn_top_eco,core_area_um2,103121
 dcn_top_eco,die_area_um2,104598
 dcn_top_eco,excepted_endpoints,42
 dcn_top_eco,exceptions,8
-dcn_top_eco,hold_slack_ns,-0.020915
+dcn_top_eco,hold_slack_ns,5.5e-05
 dcn_top_eco,max_delays_ns,0.909
 dcn_top_eco,period_ns,0.909
-dcn_top_eco,power_mw,300.502
-dcn_top_eco,setup_slack_ns,-0.120971
+dcn_top_eco,power_mw,300.589
+dcn_top_eco,setup_slack_ns,-0.111764
 dcn_top_eco,synth_cells,37882
 dcn_top_eco,timed_endpoints,25317
-dcn_top_eco,wire_length_um,715535
+dcn_top_eco,wire_length_um,716038
