@@ -94,3 +94,8 @@ Result and cause:
 * Hold is met at SS and FF in the func mode. ``scan_in[3]`` into
   ``core_reset_first`` still misses setup (-32.3 ps, from -40.8 ps)
   behind the hold buffers that its hold needs.
+
+Stamps: the round ran at commit d53a50f, which added steps that only the
+top's round 5 sets and two metric lines to every round. The stamps of the
+partition's rounds 1 to 7 and of the top's round 4 were rewritten for that
+commit, not rerun.
