@@ -60,3 +60,9 @@ slew buffers' inputs. The clock slew and the port skew at TT and FF are
 those of round 4, a few ps smaller: the far-sink buffer of the AXI
 read-data registers, and ``out_valid`` and ``tail_valid`` on one leaf. Hold
 at FF is met by 0.06 ps.
+
+After the rows were rewritten, ``signoff run signoff/dcn_top_eco.toml -j 6
+--only slack,clocks,routing --out build/signoff-eco-top-rerun`` (16:14 to
+16:36, beside the own checks) read slack OPEN (38 of 39 items passing),
+clocks OPEN (9 of 13) and routing PASS (6 of 6). The whole run was not
+repeated, so this run's verdict stays FAIL.
