@@ -69,12 +69,12 @@
       "+test=stalls +seed=1",
       "+test=backpressure",
       "+test=edges",
-      "+test=ring",
       "+test=axi",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both +seed=3",
       "+test=reset_axi",
+      "+test=reset_phase",
       "+test=strips",
       "+test=remainders"
     ]

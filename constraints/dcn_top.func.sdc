@@ -96,7 +96,8 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # does not remove.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
-# rst_n and cfg_rst_n assert asynchronously and reach only the synchronizer stages, so the
+# rst_n and cfg_rst_n assert asynchronously. They reach the synchronizer cells and, through the
+# second stage's reset arc, only the first flip-flop of each two-stage reset carry, so the
 # assertion path is bounded by one core cycle instead of a clocked budget
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # Release is retimed by the synchronizers, so the ports have no removal check

@@ -50,6 +50,18 @@ module dcn_axi_slave (
 
   transfer_state_t state;
 
+  // Own reset, carried by two flip-flops without reset. The synchronizer's
+  // output asserts asynchronously, and the READY and VALID registers at the
+  // ports load the reset through their D inputs, so they take it only from a
+  // register output, on one edge.
+  logic cfg_reset_first;
+  logic cfg_reset;
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_reset_first <= ~cfg_reset_n;
+    cfg_reset <= cfg_reset_first;
+  end
+
   // Core reset seen here
   logic core_reset_first;
   logic core_reset_seen;
@@ -64,7 +76,7 @@ module dcn_axi_slave (
   // Acknowledge rises on the edge that lowers the READY outputs. It is also 1
   // in our own reset, which lets a core reset apply while this side is held.
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_reset_n) begin
+    if (cfg_reset) begin
       cfg_reset_ack <= 1'b1;
     end else begin
       cfg_reset_ack <= core_reset_seen;
@@ -150,7 +162,7 @@ module dcn_axi_slave (
 
   // Channel and transfer control
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_reset_n) begin
+    if (cfg_reset) begin
       state <= STATE_IDLE;
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
@@ -229,7 +241,7 @@ module dcn_axi_slave (
   logic [1:0] response_code;
 
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_reset_n) begin
+    if (cfg_reset) begin
       response_code <= RESPONSE_OKAY;
     end else if (answer) begin
       response_code <= answer_error ? RESPONSE_SLVERR : RESPONSE_OKAY;

@@ -8,15 +8,25 @@ module dcn_reset_control (
 );
 
   logic reset_ack;
+  logic request_first;
+  logic request_held;
 
   // Acknowledge from cfg_clk
   always_ff @(posedge clk) begin
     reset_ack <= cfg_reset_ack;
   end
 
-  // Only the assertion waits for the acknowledge. Release follows the
-  // synchronizer output at once.
-  assign reset_request = ~core_reset_n & reset_ack;
+  // The synchronizer's output asserts asynchronously. Two flip-flops without
+  // reset carry it, for assertion as well as release, so that the request is
+  // made of register outputs alone and every register that loads it takes an
+  // assertion on the same edge, whatever the acknowledge is.
+  always_ff @(posedge clk) begin
+    request_first <= ~core_reset_n;
+    request_held <= request_first;
+  end
+
+  // Only the assertion waits for the acknowledge
+  assign reset_request = request_held & reset_ack;
 
   // The logic takes the reset one cycle later from a register, so that the
   // wide reset tree has a whole cycle. The stream ports close in the same

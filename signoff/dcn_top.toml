@@ -1058,7 +1058,7 @@ load_ff = 5.0
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets at the port, asserted at once and released through two DFFASRHQN stages"
+reason = "asynchronous resets at the port, asserted at once and released through two DFFASRHQN stages, whose output only the first flip-flop of a two-stage carry loads"
 
 # Lockup latches of the scan chains, added by the flow's stitch
 [[allow]]

@@ -11,21 +11,43 @@ module dcn_tb;
 
   // Limits from the specification
   localparam int  CORE_RESET_CYCLES = 16;
+  localparam int  CORE_HIGH_CYCLES  = 16;
   localparam int  CFG_RESET_CYCLES  = 8;
   localparam real POSITION_BOUND    = 115.2;
   localparam int  STRIP_GAP_BOUND   = 230;
   localparam int  RESPONSE_CYCLES   = 16;
-  localparam int  RELEASE_CYCLES    = 8;
 
-  // No transfer is taken from the eleventh clk edge after rst_n falls or from
-  // the second cfg_clk edge after cfg_rst_n falls. The monitors sample in the
-  // low phase what the next rising edge takes, and the resets change a quarter
-  // period after a rising edge, so sample n of a low run is the one that edge n
-  // takes. Both synchronizers hold their reset for two more edges after the
-  // port rises, unless scan_mode bypasses them.
-  localparam int CORE_CLOSE_EDGES = 11;
-  localparam int CFG_CLOSE_EDGES  = 2;
-  localparam int HOLD_EDGES       = 2;
+  // Reset edges, counted in edges of the domain's own clock after its reset
+  // port changes, as the RTL takes them. The port registers load a cfg_rst_n
+  // fall at the third cfg_clk edge, and an rst_n fall at the third clk edge
+  // when the acknowledgement is already 1. They load the release at the fifth
+  // edge after the rise, or the third with scan_mode passing the
+  // synchronizers. In silicon a metastable synchronizing stage can add one
+  // edge, which the monitors allow and test_reset_phase does not.
+  localparam int CORE_ACK_LOAD_EDGE = 3;
+  localparam int CFG_LOAD_EDGE      = 3;
+  localparam int CORE_OPEN_EDGE     = 5;
+  localparam int CFG_OPEN_EDGE      = 5;
+  localparam int SCAN_OPEN_EDGE     = 3;
+  localparam int METASTABLE_EDGES   = 1;
+
+  // Monitor windows. The monitors sample in the low phase what the next
+  // rising edge takes, and the resets change a quarter period after a rising
+  // edge, so sample n of a low or high run is the one that edge n takes. No
+  // transfer is taken from sample CLOSE of a low run through sample OPEN of
+  // the high run that follows. The core's chain loads its ports at clk edge
+  // 10 unless the acknowledgement is already 1, which it is from clk edge 9
+  // after cfg_rst_n falls.
+  localparam int CORE_CLOSE_EDGES     = 11;
+  localparam int CORE_ACK_CLOSE_EDGES = CORE_ACK_LOAD_EDGE + METASTABLE_EDGES + 1;
+  localparam int CFG_CLOSE_EDGES      = CFG_LOAD_EDGE + METASTABLE_EDGES + 1;
+  localparam int CFG_ACK_EDGES        = 9;
+
+  // Ports open again by this sample of the high run. After rst_n rises the
+  // slave raises its READY outputs by clk edge 11, at the latest cfg_clk edge
+  // 6, so the cfg_clk bound serves both releases.
+  localparam int CORE_RELEASE_SAMPLES = CORE_OPEN_EDGE + METASTABLE_EDGES + 1;
+  localparam int CFG_RELEASE_SAMPLES  = CFG_OPEN_EDGE + METASTABLE_EDGES + 1;
 
   // Bench limits
   localparam int WATCHDOG_CYCLES     = 6000;
@@ -465,11 +487,15 @@ module dcn_tb;
   int core_low_run = 0;
   int core_high_run = 0;
   int core_last_low = 0;
+  int core_close_edges = CORE_CLOSE_EDGES;
+  int core_open_edges = CORE_OPEN_EDGE;
+  int cfg_low_cycles = 0;
   bit core_in_reset = 1'b0;
   bit core_reset_recent = 1'b1;
   int cfg_low_run = 0;
   int cfg_high_run = 0;
   int cfg_last_low = 0;
+  int cfg_open_edges = CFG_OPEN_EDGE;
   bit cfg_in_reset = 1'b0;
   bit cfg_reset_recent = 1'b1;
   int cfg_reset_events = 0;
@@ -541,11 +567,14 @@ module dcn_tb;
         cfg_high_run++;
       end
     end
+    if (cfg_high_run == 1) begin
+      cfg_open_edges = scan_mode ? SCAN_OPEN_EDGE : CFG_OPEN_EDGE;
+    end
     cfg_in_reset = cfg_low_run >= CFG_CLOSE_EDGES ||
-                   (!scan_mode && cfg_high_run >= 1 && cfg_high_run <= HOLD_EDGES && cfg_last_low >= CFG_CLOSE_EDGES);
-    cfg_reset_recent = cfg_low_run > 0 || cfg_high_run <= HOLD_EDGES + 1;
+                   (cfg_high_run >= 1 && cfg_high_run <= cfg_open_edges && cfg_last_low >= CFG_CLOSE_EDGES);
+    cfg_reset_recent = cfg_low_run > 0 || cfg_high_run <= cfg_open_edges + 1;
 
-    // After a reset ends, a waiting access is taken within eight cycles
+    // After a reset ends, a waiting access is taken once READY rises
     if ((cfg_high_run == 1 && cfg_last_low > 0) || core_release_pending) begin
       axi_release_samples = 0;
       core_release_pending = 1'b0;
@@ -555,9 +584,10 @@ module dcn_tb;
     end
     if (axi_release_samples >= 0) begin
       axi_release_samples++;
-      if (axi_release_samples >= RELEASE_CYCLES) begin
+      if (axi_release_samples >= CFG_RELEASE_SAMPLES) begin
         if (checks_on && (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)) begin
-          fail($sformatf("no AXI4-Lite address or data taken in the %0d cfg_clk cycles after a reset ended", RELEASE_CYCLES));
+          fail($sformatf("AXI4-Lite access offered and READY still 0 at cfg_clk edge %0d after a reset ended, expected READY 1 by then (awready %b wready %b arready %b)",
+                         CFG_RELEASE_SAMPLES, s_axi_awready, s_axi_wready, s_axi_arready));
         end
         axi_release_samples = -1;
       end
@@ -622,9 +652,16 @@ module dcn_tb;
     guide_fire = guide_valid && guide_ready;
     out_fire = out_valid && out_ready;
 
+    if (!cfg_rst_n) begin
+      cfg_low_cycles++;
+    end else begin
+      cfg_low_cycles = 0;
+    end
+
     if (!rst_n) begin
       if (core_low_run == 0) begin
         core_reset_events++;
+        core_close_edges = cfg_low_cycles > CFG_ACK_EDGES ? CORE_ACK_CLOSE_EDGES : CORE_CLOSE_EDGES;
       end
       core_low_run++;
       core_high_run = 0;
@@ -637,9 +674,12 @@ module dcn_tb;
         core_high_run++;
       end
     end
-    core_in_reset = core_low_run >= CORE_CLOSE_EDGES ||
-                    (!scan_mode && core_high_run >= 1 && core_high_run <= HOLD_EDGES && core_last_low >= CORE_CLOSE_EDGES);
-    core_reset_recent = core_low_run > 0 || core_high_run <= HOLD_EDGES + 2;
+    if (core_high_run == 1) begin
+      core_open_edges = scan_mode ? SCAN_OPEN_EDGE : CORE_OPEN_EDGE;
+    end
+    core_in_reset = core_low_run >= core_close_edges ||
+                    (core_high_run >= 1 && core_high_run <= core_open_edges && core_last_low >= core_close_edges);
+    core_reset_recent = core_low_run > 0 || core_high_run <= core_open_edges + 2;
     if (core_in_reset) begin
       run_requested = 1'b0;
     end
@@ -659,8 +699,8 @@ module dcn_tb;
       if ($isunknown({feat_ready, guide_ready, out_valid, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
         fail("a READY or VALID output is unknown");
       end
-      if (core_high_run == RELEASE_CYCLES && core_last_low > 0 && !feat_ready_seen) begin
-        fail($sformatf("feat_ready not raised within %0d cycles after rst_n rose", RELEASE_CYCLES));
+      if (core_high_run == CORE_RELEASE_SAMPLES && core_last_low > 0 && !feat_ready_seen) begin
+        fail($sformatf("feat_ready still 0 at clk edge %0d after rst_n rose, expected 1 by then", CORE_RELEASE_SAMPLES));
       end
       if (guide_ready && !run_requested && !core_reset_recent) begin
         fail("guide_ready high after a core reset before CONTROL.run was set");
@@ -1748,10 +1788,8 @@ module dcn_tb;
     end
 
     // Both resets with the synchronizers bypassed, as a tester applies them.
-    // The port reset then reaches the reset request at once. The logic leaves
-    // reset one edge later, so feat_ready is still low in the cycle in which
-    // rst_n rises and up in the next, two edges before the synchronizer would
-    // let it.
+    // The carries still follow, so the ports open at the third edge after the
+    // rise, two edges before the synchronizers would let them.
     // scan_mode changes only while both synchronizer outputs are high, so
     // that the bypass switches without a glitch.
     scan_mode = 1'b1;
@@ -1762,14 +1800,22 @@ module dcn_tb;
     cfg_align();
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
-    @(negedge clk);
-    if (feat_ready !== 1'b0) begin
-      fail("feat_ready high in the cycle in which rst_n rose, while the logic behind it is still in reset");
-    end
-    @(negedge clk);
-    if (feat_ready !== 1'b1) begin
-      fail("feat_ready low in the cycle after rst_n rose, with scan_mode 1 bypassing the synchronizer");
-    end
+    fork
+      for (int k = 1; k <= SCAN_OPEN_EDGE; k++) begin
+        clk_step();
+        if (feat_ready !== (k == SCAN_OPEN_EDGE)) begin
+          fail($sformatf("scan_mode 1, after clk edge %0d after rst_n rose: expected feat_ready %b, seen %b",
+                         k, k == SCAN_OPEN_EDGE, feat_ready));
+        end
+      end
+      for (int k = 1; k <= SCAN_OPEN_EDGE; k++) begin
+        cfg_steps(1);
+        if ({s_axi_awready, s_axi_wready, s_axi_arready} !== {3{k == SCAN_OPEN_EDGE}}) begin
+          fail($sformatf("scan_mode 1, after cfg_clk edge %0d after cfg_rst_n rose: expected awready, wready and arready %b, seen %b %b %b",
+                         k, k == SCAN_OPEN_EDGE, s_axi_awready, s_axi_wready, s_axi_arready));
+        end
+      end
+    join
     clk_step(8);
     scan_mode = 1'b0;
 
@@ -1778,6 +1824,186 @@ module dcn_tb;
     expect_read(OFFSET_SHIFT, 32'h7, OKAY, "read after the reset loop");
     expect_write(CONTROL, 32'h1, 4'hF, OKAY, "run after the reset loop");
     expect_read(CONTROL, 32'h1, OKAY, "run after the reset loop");
+    host_sync();
+  endtask
+
+  // Resets falling across a clock cycle
+  function automatic string stream_ports(input logic [2:0] ports);
+    return $sformatf("feat_ready %b guide_ready %b out_valid %b", ports[2], ports[1], ports[0]);
+  endfunction
+
+  function automatic string axi_ports(input logic [4:0] ports);
+    return $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b", ports[4], ports[3], ports[2], ports[1], ports[0]);
+  endfunction
+
+  // With the acknowledgement already 1, rst_n falls offset ps after a clk
+  // edge. The stream ports keep their values up to the load edge and are 0
+  // from it until the open edge after the rise.
+  task automatic core_reset_at(input int offset);
+    logic [2:0] held_ports;
+    logic [2:0] seen;
+    logic [2:0] expected;
+    bit reported;
+    held_ports = {feat_ready, guide_ready, out_valid};
+    @(posedge clk);
+    #(offset / 1000.0);
+    rst_n = 1'b0;
+
+    reported = 1'b0;
+    for (int k = 1; k <= CORE_RESET_CYCLES + 1; k++) begin
+      clk_step();
+      seen = {feat_ready, guide_ready, out_valid};
+      expected = k < CORE_ACK_LOAD_EDGE ? held_ports : 3'b000;
+      if (seen !== expected && !reported) begin
+        fail($sformatf("rst_n fell %0d ps after a clk edge with cfg_rst_n low: after clk edge %0d expected %s, seen %s",
+                       offset, k, stream_ports(expected), stream_ports(seen)));
+        reported = 1'b1;
+      end
+    end
+    rst_n = 1'b1;
+
+    reported = 1'b0;
+    for (int k = 1; k <= CORE_OPEN_EDGE; k++) begin
+      clk_step();
+      seen = {feat_ready, guide_ready, out_valid};
+      expected = k < CORE_OPEN_EDGE ? 3'b000 : 3'b100;
+      if (seen !== expected && !reported) begin
+        fail($sformatf("rst_n rose after a fall %0d ps after a clk edge: after clk edge %0d expected %s, seen %s",
+                       offset, k, stream_ports(expected), stream_ports(seen)));
+        reported = 1'b1;
+      end
+    end
+  endtask
+
+  // With a read response waiting, cfg_rst_n falls offset ps after a cfg_clk
+  // edge. An access is offered as soon as the reset ends.
+  task automatic cfg_reset_at(input int offset);
+    logic [4:0] held_ports;
+    logic [4:0] seen;
+    logic [4:0] expected;
+    bit reported;
+    int ticket;
+
+    // Read held on R
+    cfg_align();
+    s_axi_araddr = STATUS;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    cfg_steps(1);
+    while (!ar_fire) begin
+      cfg_steps(1);
+    end
+    s_axi_arvalid = 1'b0;
+    while (!s_axi_rvalid) begin
+      cfg_steps(1);
+    end
+    cfg_steps(2);
+    held_ports = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+    if (held_ports !== 5'b11101) begin
+      fail($sformatf("idle slave with a read response waiting: expected %s, seen %s", axi_ports(5'b11101), axi_ports(held_ports)));
+    end
+
+    @(posedge cfg_clk);
+    #(offset / 1000.0);
+    cfg_rst_n = 1'b0;
+
+    reported = 1'b0;
+    for (int k = 1; k <= CFG_RESET_CYCLES + 1; k++) begin
+      cfg_steps(1);
+      seen = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+      expected = k < CFG_LOAD_EDGE ? held_ports : 5'b00000;
+      if (seen !== expected && !reported) begin
+        fail($sformatf("cfg_rst_n fell %0d ps after a cfg_clk edge: after cfg_clk edge %0d expected %s, seen %s",
+                       offset, k, axi_ports(expected), axi_ports(seen)));
+        reported = 1'b1;
+      end
+    end
+    cfg_rst_n = 1'b1;
+    ticket = post(read_op(STATUS, 32'h1, OKAY), "STATUS read offered as the cfg reset ends");
+
+    reported = 1'b0;
+    for (int k = 1; k <= CFG_OPEN_EDGE; k++) begin
+      cfg_steps(1);
+      seen = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+      expected = k < CFG_OPEN_EDGE ? 5'b00000 : 5'b11100;
+      if (seen !== expected && !reported) begin
+        fail($sformatf("cfg_rst_n rose after a fall %0d ps after a cfg_clk edge: after cfg_clk edge %0d expected %s, seen %s",
+                       offset, k, axi_ports(expected), axi_ports(seen)));
+        reported = 1'b1;
+      end
+    end
+    expect_completed(ticket, "STATUS read offered as the cfg reset ends");
+  endtask
+
+  task automatic test_reset_phase();
+    int core_offsets [$];
+    int cfg_offsets [$];
+    load_case("small");
+    power_up_reset();
+
+    // Fall points: next to both edges of the cycle and every 25 ps between
+    core_offsets.push_back(1);
+    for (int offset = 25; offset < period_ps; offset += 25) begin
+      core_offsets.push_back(offset);
+    end
+    core_offsets.push_back(period_ps - 1);
+    cfg_offsets.push_back(1);
+    for (int offset = 25; offset < 2 * period_ps; offset += 25) begin
+      cfg_offsets.push_back(offset);
+    end
+    cfg_offsets.push_back(2 * period_ps - 1);
+
+    // AXI4-Lite resets
+    foreach (cfg_offsets[i]) begin
+      cfg_reset_at(cfg_offsets[i]);
+    end
+    $display("cfg_rst_n fell at %0d points from %0d to %0d ps after a cfg_clk edge", cfg_offsets.size(), cfg_offsets[0], cfg_offsets[$]);
+
+    // First core reset with an output beat waiting. The engine stalls with
+    // the streams off and out_ready low, so no port moves on its own.
+    out_mode = 3;
+    apply_config(0, 1'b0);
+    set_run(1'b1);
+    streams_on = 1'b1;
+    while (!out_valid) begin
+      clk_step();
+    end
+    streams_on = 1'b0;
+    clk_step(300);
+    if (!out_valid) begin
+      fail("out_valid fell with out_ready low before the core reset");
+    end
+    cfg_align();
+    cfg_rst_n = 1'b0;
+    cfg_steps(CFG_RESET_CYCLES);
+    core_reset_at(400);
+    restart_bench_streams();
+    out_mode = 0;
+    clk_step(CORE_HIGH_CYCLES);
+    cfg_align();
+    cfg_rst_n = 1'b1;
+
+    // Core resets with both stream ready ports at 1
+    foreach (core_offsets[i]) begin
+      set_run(1'b1);
+      clk_step(4);
+      if ({feat_ready, guide_ready, out_valid} !== 3'b110) begin
+        fail($sformatf("idle engine with run set: expected %s, seen %s",
+                       stream_ports(3'b110), stream_ports({feat_ready, guide_ready, out_valid})));
+      end
+      cfg_align();
+      cfg_rst_n = 1'b0;
+      cfg_steps(CFG_RESET_CYCLES);
+      core_reset_at(core_offsets[i]);
+      clk_step(CORE_HIGH_CYCLES);
+      cfg_align();
+      cfg_rst_n = 1'b1;
+    end
+    $display("rst_n fell at %0d points from %0d to %0d ps after a clk edge", core_offsets.size(), core_offsets[0], core_offsets[$]);
+
+    // The slave and the core work afterwards
+    expect_write(OFFSET_SHIFT, 32'h9, 4'hF, OKAY, "write after the reset sweeps");
+    expect_read(OFFSET_SHIFT, 32'h9, OKAY, "read after the reset sweeps");
     host_sync();
   endtask
 
@@ -1801,6 +2027,7 @@ module dcn_tb;
       "edges": begin
         test_case("edges");
         test_case("rounding");
+        test_case("ring");
       end
       "ring": test_case("ring");
       "strips": test_strips();
@@ -1810,6 +2037,7 @@ module dcn_tb;
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();
       "reset_axi": test_reset_axi();
+      "reset_phase": test_reset_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
