@@ -30,8 +30,8 @@ command's checks and the project's own scripts.
        the clamped reach, and the last strip computes only its real rows. The
        per-strip restart of the ring was later replaced by S4.
      - edges (columns 0, 6, W-7 and W-1 with the largest offsets of both
-       signs), strips (partial last strip, strip boundary), ring, each
-       against the model
+       signs), strips (partial last strip, strip boundary), the ring case
+       in the edges run, each against the model
    * - R2
      - With the scan enable registered at the partition boundary, the top's
        flops shift from edge 1 and the partition's from edge 3, so every chain
@@ -49,12 +49,13 @@ command's checks and the project's own scripts.
        before rst_n falls never gets RVALID.
      - high
      - Asynchronous-assert synchronizers with a scan_mode bypass, out of the
-       chains. Every ready and valid is gated by the reset of the logic
-       behind it, each domain sees the other's reset, AXI4-Lite READY is low
-       while the core is in reset, and an accepted access meeting a core reset
-       gets SLVERR.
-     - reset_core, reset_cfg, reset_both, reset_axi and four-state reset
-       simulation
+       chains, whose output reaches the logic only through a carry of two
+       flip-flops of its clock. Every ready and valid is gated by the reset
+       of the logic behind it, each domain sees the other's reset, AXI4-Lite
+       READY is low while the core is in reset, and an accepted access
+       meeting a core reset gets SLVERR.
+     - reset_core, reset_cfg, reset_both, reset_axi, reset_phase (each reset
+       falling across a cycle of its clock) and four-state reset simulation
    * - R4
      - The platform's SRAM models OR a write into the old word. Column 32
        written with 0xF0 into slot 0 over column 0's 0x0F reads back 0xFF, so
@@ -62,8 +63,8 @@ command's checks and the project's own scripts.
        reloads are wrong.
      - medium
      - Own overwrite models for all four macro types, named to sign-off.
-     - ring (more than two ring turns), axi (second weight load with other
-       values), against the model
+     - the ring case in the edges run (more than two ring turns), axi
+       (second weight load with other values), against the model
    * - R5
      - A 32-bit write into lane 3 of weight word 40 during pass 2 either
        corrupts a tap's weights or lands between two passes of one position.
@@ -176,7 +177,7 @@ command's checks and the project's own scripts.
      - The slot ring runs on across strips and pictures, and the writer lead
        is measured from the unclamped reach in stream order.
      - workload (a narrow picture, so that strip starts fall inside the mean),
-       ring
+       the ring case in the edges run
    * - F1
      - The north band carries all four partial buses at its cut east of
        partition 3, 4 x 97 = 388 wires, plus the configuration traffic between
@@ -211,7 +212,8 @@ command's checks and the project's own scripts.
      - medium
      - The specification allows only differences of stream column numbers,
        kept modulo a power of two of at least 32.
-     - ring, run past a wrap of the count, against the model
+     - the ring case in the edges run, past a wrap of the count, against the
+       model
    * - F4
      - The plan lets the core domain read the cfg_clk reset through one
        register. cfg_rst_n falls just before a clk edge, the register goes
@@ -219,10 +221,12 @@ command's checks and the project's own scripts.
        response while the rest keeps it, so the first transfer after the
        reset is answered with the old response.
      - medium
-     - Where the core reads the cfg_clk reset it does so through two
-       flip-flops. A request passed to the core before the reset is finished
-       and its response dropped, and the slave starts no new request until
-       the core has dropped that response.
+     - The slave's own reset comes from a carry of two cfg_clk flip-flops, so
+       what the core reads of it, the acknowledgement through one clk
+       register and the request valid bit directly, is a cfg_clk register
+       output on a synchronous clock. A request passed to the core before the
+       reset is finished and its response dropped, and the slave starts no
+       new request until the core has dropped that response.
      - reset_cfg, reset_axi (cfg reset in each cycle of a transfer) and signoff
        crossings
    * - F5
@@ -274,8 +278,9 @@ command's checks and the project's own scripts.
        carry or put another flop between its two stages. The first stage then
        feeds two flops or a port, and the carry is no longer a synchronizer.
      - low
-     - The two stages of a carry are stitched next to each other, first into
-       second, and no chain ends on a first stage.
+     - Open in the stitch, which orders flops by location alone and keeps no
+       carry together. With scan_enable at 0 no SI pin is read, so in
+       functional use each first stage still feeds only its second stage.
      - signoff crossings and scan shift simulation
    * - F11
      - The sign-off size limit plans 52,000 cells for a partition, twice the

@@ -117,7 +117,8 @@ Resets
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the AXI4-Lite slave. Both
 are active low, may assert at any time and are synchronized inside the block,
-so they may also be released at any time.
+so they may also be released at any time. Once released, ``rst_n`` stays high
+for at least 16 ``clk`` cycles before it falls again.
 
 =========  ================  =================================================
 reset      low for at least  clears
@@ -266,7 +267,8 @@ chain  top flops   partition flops (4x)  flops  returns
 
 To shift, hold ``scan_mode`` and ``scan_enable`` at 1 and clock both clock
 ports with the 10 ns scan clock. ``scan_mode`` = 1 passes both port resets
-straight to the logic, so the tester controls them directly, and the clock
+around their synchronizers, so the tester controls them through the two
+scan flops of each reset carry, and the clock
 gates are open through their test enable. A chain is loaded and unloaded in
 2,151 clocks. The scan flops have only an inverted output, so each flop
 inverts the data, and a chain with an odd number of flops returns its

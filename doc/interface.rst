@@ -56,9 +56,11 @@ SLVERR (2'b10).
 
 From the eleventh ``clk`` rising edge after ``rst_n`` falls until that reset
 ends, ``feat_ready``, ``guide_ready``, ``out_valid``, ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are 0. From the second ``cfg_clk``
-rising edge after ``cfg_rst_n`` falls until that reset ends, every AXI4-Lite
-READY and VALID output is 0. None of these outputs is unknown once the resets
+``s_axi_wready`` and ``s_axi_arready`` are 0. From the fifth ``cfg_clk``
+rising edge after ``cfg_rst_n`` falls (the fourth unless the slave's reset
+carry goes metastable) until that reset ends, every AXI4-Lite READY and VALID
+output is 0. Neither reset reaches a port register before the second rising
+edge of its clock after the fall. None of these outputs is unknown once the resets
 have acted. When they rise again is given under Resets at the ports.
 
 Streams
@@ -78,15 +80,18 @@ specification (Quassia-DCN specification, section Feature stream and the
 window). A picture is ceil(H/8) x W x 64 beats, 4,177,920 for 960 x 540.
 Rows outside the picture are sent with any content.
 
-``feat_ready`` is 0 while any of these holds: the core is in reset, the beat
-would belong to a stream column more than 9 columns beyond the position column
-that the sequencer is issuing or will issue next (the writer lead), or the
-partitions' write buffer entry for the beat's bank is still held. The writer
-keeps accepting beats when ``CONTROL.run`` is 0, up to the lead, so the
-feature source can send the next picture without waiting for the host.
+``feat_ready`` is 0 while the core is in reset or the port's two-beat buffer
+is full. The window writer takes a beat from the buffer only while its stream
+column is at most 9 columns beyond the position column that the sequencer is
+issuing or will issue next (the writer lead) and its bank's write buffer
+entry is free, so up to two beats beyond the lead are accepted. The writer
+keeps taking beats when ``CONTROL.run`` is 0, up to the lead, so the feature
+source can send the next picture without waiting for the host.
 
 Guide stream. One beat for each position, in position order, W x H beats a
-picture. The offset head takes a guide beat when it has a free half of the
+picture. The guide port holds up to two beats. It takes a picture's first
+beat only while ``CONTROL.run`` is 1, and later beats whenever it has room.
+The offset head takes a beat from the port when it has a free half of the
 offset buffer and either a picture is in progress or ``CONTROL.run`` is 1.
 ``guide_ready`` is 0 after a core reset until ``CONTROL.run`` is set.
 
@@ -101,13 +106,15 @@ AXI4-Lite slave
 
 The slave carries out one transfer at a time. AW and W are accepted
 independently, each into a holding register, and a write starts when both
-have arrived. When a complete write and a read address are both waiting at
-the same ``cfg_clk`` edge, the write goes first. A read address waiting
-beside an incomplete write (AW without W, or W without AW) goes first.
-Transfers take effect in the order in which they start, and each is answered
-after it has taken effect, within 16 ``cfg_clk`` cycles of its last address
-or data handshake when no reset intervenes. The READY outputs may otherwise be
-0 or 1 in any cycle, and the bench must not rely on their timing.
+have arrived. A transfer starts at the earliest at the ``cfg_clk`` edge after
+its last handshake and after the previous response's handshake. A complete
+write and a read that can start at the same edge go write first. A read
+address waiting beside an incomplete write (AW without W, or W without AW)
+goes first. Transfers take effect in the order in which they start, and each
+is answered after it has taken effect, within 16 ``cfg_clk`` cycles of its
+last address or data handshake, or of the previous response's handshake where
+that is later, when no reset intervenes. The READY outputs may otherwise be
+0 or 1 in any cycle, and a master must not rely on their timing.
 
 Addresses are byte addresses. Bits 1:0 of an address are ignored.
 
@@ -179,7 +186,7 @@ memory read, idle                              OKAY, lane of the stored word
 memory read or write while not idle            SLVERR, nothing changes, read data 0
 unmapped address                               SLVERR, nothing changes, read data 0
 any access while the core is in reset          not accepted (READY low)
-access accepted, core reset asserts            SLVERR
+access accepted, core reset asserts            SLVERR once the slave has seen the reset
 =============================================  ===========================================
 
 "Nothing changes" includes the staging register. A byte strobe bit ``b``
@@ -189,22 +196,22 @@ WSTRB 0 is OKAY and changes nothing.
 Meetings on one address or resource
 -----------------------------------
 
-=================================================  =============================================================================================
-case                                               outcome
-=================================================  =============================================================================================
-complete write and read address waiting together   The write goes first, and the read returns its result.
-read address waiting beside an incomplete write    The read goes first and returns the old value.
-register write, then read of the same register     The read returns the written value.
-lane 0 to 2 write, then read of the same word      The read returns the stored word, unchanged.
-lane 3 write, then read of any lane of that word   The read returns the new word.
-lanes written out of order or to different words   They are combined as they stand when lane 3 is written.
-two writes of one staging lane                     The later one counts.
-memory access while the last picture finishes      Order free. Either OKAY and carried out, or SLVERR and nothing changed, as the response says.
-CONTROL.run cleared during a picture               The picture finishes and every output leaves. No guide beat of the next picture is taken.
-CONTROL.run cleared as a first guide beat arrives  Order free. The picture starts and finishes, or it waits for run.
-CONTROL.run set again before the picture ends      Pictures continue with no visible break.
-picture size changed while idle                    The next picture uses the new size. Feature beats already accepted are its first columns.
-=================================================  =============================================================================================
+============================================================================  =============================================================================================
+case                                                                          outcome
+============================================================================  =============================================================================================
+complete write and read address waiting together                              The write goes first, and the read returns its result.
+read address waiting beside an incomplete write                               The read goes first and returns the old value.
+register write, then read of the same register                                The read returns the written value.
+lane 0 to 2 write, then read of the same word                                 The read returns the stored word, unchanged.
+lane 3 write, then read of any lane of that word                              The read returns the new word.
+lanes written out of order or to different words                              They are combined as they stand when lane 3 is written.
+two writes of one staging lane                                                The later one counts.
+memory access while the last picture finishes                                 Order free. Either OKAY and carried out, or SLVERR and nothing changed, as the response says.
+CONTROL.run cleared during a picture                                          The picture finishes and every output leaves. The guide port takes no first beat of the next picture after run is cleared, and beats it took before wait for run.
+CONTROL.run cleared as a first guide beat arrives or waits in the guide port  Order free. The picture starts and finishes, or it waits for run with its beats kept.
+CONTROL.run set again before the picture ends                                 Pictures continue with no visible break.
+picture size changed while idle                                               The next picture uses the new size. Feature beats already accepted are its first columns.
+============================================================================  =============================================================================================
 
 STATUS.idle falls only through a write of CONTROL, and the slave carries out
 one transfer at a time, so a memory access never meets the start of a
@@ -223,13 +230,14 @@ case                                                   outcome
 =====================================================  ===============================================================
 ``rst_n`` falls during stream traffic                  Beats accepted before the ready outputs fall are discarded. The sources restart at a picture start.
 ``rst_n`` falls while ``out_valid`` is 1               ``out_valid`` falls without a handshake and the beat is lost.
-``rst_n`` falls, access accepted and not answered      SLVERR. A memory write may or may not have taken effect (order free). Registers return to their reset values.
+``rst_n`` falls, access accepted and not answered      SLVERR. A memory write may or may not have taken effect (order free). Registers return to their reset values. An access answered before the slave has seen the reset (by ``clk`` edge 6 of the reset chain) gets its normal response instead.
 ``rst_n`` falls, response already presented            The response stays on B or R until its handshake.
 ``rst_n`` falls, access not yet accepted               It is accepted after the reset ends and carried out normally, if the host still presents it.
+``rst_n`` falls, write with one half accepted          The write counts as accepted once its address or its data has been accepted. It is answered with SLVERR when its other half arrives, and the channel that holds its accepted half keeps READY low until then.
 ``cfg_rst_n`` falls, access accepted and not answered  No response. The access was carried out or not (order free). The engine keeps running.
 ``cfg_rst_n`` falls during stream traffic              No effect on the streams.
 both resets together                                   As for each alone. Memories keep their contents, and the word of an interrupted write holds either its old or its new value.
-``rst_n`` rises                                        ``feat_ready`` rises within 8 ``clk`` cycles and ``guide_ready`` stays 0 until run is set. With ``cfg_rst_n`` high, AXI READY rises within 8 ``cfg_clk`` cycles.
+``rst_n`` rises                                        ``feat_ready`` rises within 8 ``clk`` cycles and ``guide_ready`` stays 0 until run is set. With ``cfg_rst_n`` high, AXI READY rises within 8 ``cfg_clk`` cycles, except on a channel that holds half of a write accepted before the reset.
 ``cfg_rst_n`` rises                                    AXI READY rises within 8 ``cfg_clk`` cycles. The first transfer is carried out and answered normally.
 =====================================================  ===============================================================
 

@@ -419,8 +419,11 @@ cycles, counting the return of the place, and the rate would drop to about
 never waits for the buffer.
 
 Run and idle. ``CONTROL.run`` lets the engine start pictures. A picture
-starts when the offset head takes its first guide beat, which it does only
-while ``run`` is 1. Once started, a picture always finishes, and the
+starts when the offset head takes its first guide beat from the guide port,
+which it does only while ``run`` is 1. If ``run`` is cleared while the port
+holds the first beats of a picture that has not started, the picture waits
+for ``run`` with ``STATUS.idle`` at 1, and it runs with the configuration in
+force when ``run`` is set again. Once started, a picture always finishes, and the
 sequencer follows the head without looking at ``run``. Clearing ``run``
 therefore takes effect at the end of the current picture: the picture
 finishes and every output leaves as usual. The window, the write buffer, the
@@ -493,8 +496,9 @@ cycles, so the 16 flush cycles add 2 cycles a position and the steady rate is
 cycles while taps are pending, which bounds a position at
 108 x 16/15 = 115.2 cycles.
 
-A strip of ``r`` rows still needs 16 flushes a column, so its positions take
-at least ``108 + 16/r`` cycles:
+A strip of ``r`` rows still needs 16 flushes a column, so while the feature
+stream goes on into the next strip its positions take at least ``108 + 16/r``
+cycles:
 
 ====  ==================  ==============================
 rows  cycles a position   within 115.2
@@ -511,7 +515,15 @@ The bound of 115.2 holds for strips of three or more rows. Strips of one or
 two rows never occur, because the last 9 or 10 rows of a picture are split
 into strips of 5 and 4 or 5 rows (section Picture, strips and positions).
 Every height from the smallest picture (8 rows) up is therefore within the
-bound, and no height needs a rate of its own.
+bound, and no height needs a rate of its own. The last strip before the
+feature stream pauses has no next strip's columns to write, and it runs
+faster (112.0 cycles a position for the 3-row last strip of a 24 x 11
+picture with nothing after it).
+
+The bound also holds for each interval on its own. With every input at full
+rate and ``out_ready`` high, output beats leave at most 116 cycles apart (108
+taps and at most 8 flushes) after the first nine columns of the first
+picture, at strip and picture boundaries too.
 
 The testbench measures each strip's steady rate in its run ``remainders``,
 over columns 9 to W-8. Columns 0 to 8 were loaded ahead during the strip
@@ -717,24 +729,38 @@ Resets
 ``rst_n`` (core) and ``cfg_rst_n`` (AXI4-Lite) are active low and
 asynchronous at the port. Each passes through a reset synchronizer that
 asserts at once and releases after two edges of its clock (DFFASRHQNx1 cells,
-kept out of the scan chains). The port reset passes straight through while
-``scan_mode`` is 1. Everything else uses the synchronized reset as a
-synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+kept out of the scan chains). The port reset passes around the synchronizer
+while ``scan_mode`` is 1.
 
-The core reset's assertion is asynchronous to ``cfg_clk``. A single
-``cfg_clk`` register sampling it could go metastable and let the slave's READY outputs
-and its response logic disagree. The core domain's synchronized reset is
-therefore carried into the ``cfg_clk`` domain through two flip-flops, for
-assertion as well as release. The core logic itself is reset only once the
+A synchronizer's output asserts asynchronously, so a register that loaded it
+through its D input could take the assertion on either of two edges, or go
+metastable, and registers far apart could disagree. The output therefore
+reaches no D input but that of the first flip-flop of a carry: two flip-flops
+of one clock, without reset, that carry assertion and release alike. All
+logic uses a carry's output as a synchronous reset, because ASAP7 has no scan
+flop with an asynchronous reset. There are three carries:
+
+* the core reset into ``clk``: the two flip-flops of the reset request;
+* the core reset into ``cfg_clk``: the slave's two carry stages;
+* ``cfg_rst_n`` into ``cfg_clk``: the slave's own reset.
+
+A single ``cfg_clk`` register sampling the core reset could go metastable and
+let the slave's READY outputs and its response logic disagree, which the
+slave's carry prevents. The core logic itself is reset only once the
 AXI4-Lite side has registered the core reset and lowered its READY outputs.
-The applied core reset is the synchronizer's output AND that acknowledgement,
+The reset request is the ``clk`` carry's output AND that acknowledgement,
 returned through one ``clk`` register. So no AXI4-Lite handshake completes
 while any core logic is in reset, and the slave never sees a half-reset core.
-In the same way, where the core domain reads the ``cfg_clk`` domain's reset it
-does so through two ``clk`` flip-flops.
+The core domain reads the slave's own reset only as that acknowledgement,
+which is also 1 while the slave is in reset, and through the request valid
+bit, which the slave's reset clears and the core reads directly. Both are
+``cfg_clk`` register outputs and the clocks are synchronous, so each crosses
+through the one ``clk`` register that loads it, as other signals between the
+clocks do.
 
-The reset request (the synchronizer's output AND the acknowledgement) acts
-on several registers at the same edge. One gives the applied core reset,
+The reset request (the ``clk`` carry's output AND the acknowledgement) is a
+function of register outputs alone, and it acts on several registers at the
+same edge. One gives the applied core reset,
 which drives the reset tree of some 5,000 flip-flops and so has a whole
 cycle to spread. The others sit at the port edges and drive the ports
 directly. They are the ready register of each stream intake at the west
@@ -749,8 +775,13 @@ the 450 ps output budget at placement by 87 ps (run top-place-1) and by
 applied core reset, and each partition registers it at its entry like its
 other inputs, so a partition leaves reset one cycle after the top.
 
-The slave's READY outputs and the acknowledgement are registered on the same
-``cfg_clk`` edge, one edge after the second carry stage holds the reset.
+Outside its resets the slave holds each READY output at 1 while that
+channel's holding register is empty. The slave's READY outputs and the
+acknowledgement are registered on the same ``cfg_clk`` edge, one edge after
+the second carry stage holds the reset. The
+slave's own reset likewise clears its registers, the READY and VALID outputs
+among them, and raises the acknowledgement, one edge after the second
+flip-flop of its carry holds it.
 
 What each reset clears:
 
@@ -758,9 +789,10 @@ What each reset clears:
   their reset values, and the staging register, window writer (stream column
   0, beat 0), write buffers, offset head, sequencer (picture start, offset
   buffer half 0), partition pipelines and output buffer are emptied. Memory
-  contents are kept. An AXI4-Lite access accepted before the reset asserted
-  is answered with SLVERR. The upstream engines and the host must restart
-  their streams at a picture start.
+  contents are kept. An AXI4-Lite access answered before the slave has seen
+  the reset (by ``clk`` edge 6 of the chain below) gets its normal response;
+  one accepted before the reset and answered later gets SLVERR. The upstream
+  engines and the host must restart their streams at a picture start.
 * ``cfg_rst_n`` alone: the AXI4-Lite slave. A transfer in progress is
   dropped without a response. A request already passed to the core domain is
   still carried out there, and its response is discarded. The slave starts
@@ -768,7 +800,8 @@ What each reset clears:
   running.
 
 Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``cfg_rst_n`` low for
-8 ``cfg_clk`` cycles, with both clocks running.
+8 ``cfg_clk`` cycles, with both clocks running. Once released, ``rst_n`` stays
+high for at least 16 ``clk`` cycles before it falls again.
 
 The ``rst_n`` length follows from the chain below, counted in ``clk`` edges
 after ``rst_n`` falls, with the worst phase of ``cfg_clk`` and one edge lost to
@@ -778,6 +811,7 @@ metastability in each synchronizing stage:
 clk edge    event
 ==========  =====================================================================
 before 1    synchronizer output asserts
+3           second flip-flop of the reset request's ``clk`` carry holds the reset
 6           second ``cfg_clk`` carry stage holds the reset
 8           READY outputs registered low, acknowledgement registered in ``cfg_clk``
 9           acknowledgement registered in ``clk``, reset request high
@@ -786,17 +820,48 @@ before 1    synchronizer output asserts
 12          partition registers cleared
 ==========  =====================================================================
 
-The synchronizer output must still be asserted at edge 11, and it releases at
-the earliest two edges after ``rst_n`` rises, so ``rst_n`` must be low for at
-least 10 cycles. The 16 cycles leave 6 cycles of margin. A shorter pulse could
-release the synchronizer before the acknowledgement arrives, and then the
-slave would answer SLVERR for a core that was never reset.
+The request that loads the applied reset at edge 10 is the synchronizer's
+output of edge 8, carried two edges. With one edge of margin the synchronizer
+output must still be asserted at edge 9, and it releases at the earliest two
+edges after ``rst_n`` rises, so ``rst_n`` must be low for at least 8 cycles.
+The 16 cycles leave 8 cycles of margin. A shorter pulse could release the
+synchronizer before the request meets the acknowledgement, and then the slave
+would answer SLVERR for a core that was never reset.
 
-For ``cfg_rst_n`` the slave's registers clear at the first ``cfg_clk`` edge,
-and the core sees the reset through its two flip-flops within three ``clk``
-edges. The synchronizer alone holds its output for at least two ``cfg_clk``
-cycles, so the chain needs about two cycles, and the 8 cycles leave a margin
-of six.
+Release runs the same way. The synchronizer releases at the second ``clk``
+edge after ``rst_n`` rises (the third if its first stage goes metastable), the
+request's carry two edges later, and the applied reset falls and the stream
+ports open on the next edge, the fifth (sixth). The release reaches the slave
+through its carry, which lowers the acknowledgement at the latest at ``clk``
+edge 11 after ``rst_n`` rises, in the ``clk`` register at edge 12. An assertion
+of ``rst_n`` before then would meet an acknowledgement that is still 1: the
+request would rise two edges after the fall, fall again with the old
+acknowledgement and rise for good once the new one arrives, so that the ports
+close, open for a few cycles with the logic out of reset, and close again.
+The 16 cycles of high time keep every assertion's request away from the
+previous acknowledgement, with 6 cycles of margin, so that the ports close
+once, as the chain above says.
+
+With the acknowledgement already 1 when ``rst_n`` falls (the slave in its own
+reset, with ``cfg_rst_n`` low), the request rises
+as soon as its carry holds the reset, and the applied reset and the port
+registers load it at the third ``clk`` edge after the fall (the fourth if the
+carry's first flip-flop goes metastable). No register takes the assertion at
+the first edge after the fall.
+
+For ``cfg_rst_n`` the slave's carry holds the reset at the second ``cfg_clk``
+edge after it falls (the third with metastability in the carry's first
+flip-flop), and the slave's registers clear at the next edge, the third
+(fourth), which also raises the acknowledgement that the core reads at the
+next ``clk`` edge. The synchronizer alone holds its output for at least two
+``cfg_clk`` cycles and the carry copies it whole, so the chain needs about
+four cycles, and the 8 cycles leave a margin of four. On release the carry
+follows the synchronizer two edges later, and the READY outputs rise at the
+fifth ``cfg_clk`` edge after ``cfg_rst_n`` rises (the sixth).
+
+While ``scan_mode`` is 1 the port resets reach the carries at once, so both
+domains load a release at the third edge of their clock after the port
+rises.
 
 In the shift mode the resets are static. The tester drives ``rst_n`` and
 ``cfg_rst_n`` low before the first shift edge and keeps them low until after
@@ -804,6 +869,7 @@ the last one, as the scan shift simulation does. Nothing that is shifted
 depends on them: with ``scan_enable`` at 1 every scan flop takes its scan
 input and no synchronous reset is read, and with ``scan_mode`` at 1 the port
 resets pass around the synchronizers, whose cells are on no chain. The
+carries' flip-flops are scan flops and shift like any other. The
 shift-mode constraints therefore hold both ports at 0, and the synchronizer
 cells get no recovery or removal check against the scan clock there. The
 tester must not release a reset during the shift, since that edge would need
@@ -823,9 +889,11 @@ and the ports stay low outside the shift mode as in the RTL. In ``dcn_sampler`` 
 because a registered scan enable would start the partition's shift two edges
 after the top's.
 
-The reset synchronizer cells stay out of the chains. The two stages of a
-reset carry are stitched next to each other, first into second, and no chain
-ends on a first stage. SDFH has only an inverted output. Each flop therefore inverts
+The reset synchronizer cells stay out of the chains. The flip-flops of the
+reset carries are scan flops, and the stitch orders them by location like
+any other, so a chain may pass other flops between the two stages of a carry
+or end on a first stage. With ``scan_enable`` at 0 no SI pin is read, so in
+functional use each first stage feeds only its second stage. SDFH has only an inverted output. Each flop therefore inverts
 the shifted data, and a chain with an odd number of flops returns its pattern
 inverted. In the shift mode ``scan_mode`` and ``scan_enable`` are 1 and both
 clock ports carry the 10 ns clock.
