@@ -56,6 +56,15 @@ the throughput figure is unchanged at 109.65 cycles a position.
 ``reset_both`` passed with seeds 1 to 12, ``reset_core`` and ``reset_cfg``
 with seeds 2 to 5.
 
+The project's four-state check (``scripts/checks/four_state.py``) on the
+RTL and on the synthesized netlists of both levels of this RTL::
+
+    four_state: rtl: 0 unknown of 1562 samples of 11 control outputs after both resets at their minimum lengths, 2 reset phases: PASS
+    four_state: netlist build/dcn_top/synth/dcn_top.v build/dcn_sampler/synth/dcn_sampler.v: 0 unknown of 1562 samples of 11 control outputs after both resets at their minimum lengths, 2 reset phases: PASS
+
+``make mutants`` on this RTL: 28 of 30 caught (bar 26) and 19 of 20 in
+control (bar 14), survivors 11, 22 and 94 (``signoff/pending``).
+
 Not checked
 -----------
 
