@@ -219,14 +219,14 @@ if {[info exists ::env(ECO_SKEW_CAPTURE)]} {
   }
 }
 
-# Repeaters halfway along long wires of failing paths (ECO_WIRE_REPEAT: the
+# Repeaters near halfway along long wires of failing paths (ECO_WIRE_REPEAT: the
 # least wire delay in ps, eco/eco_tune.tcl), ahead of repair, which sizes them
 set repeaters 0
 if {[info exists ::env(ECO_WIRE_REPEAT)]} {
   set repeaters [insert_wire_repeaters BUFx6f_ASAP7_75t_SL $::env(ECO_WIRE_REPEAT) 1000]
   puts "eco: $repeaters repeaters on long wires"
 }
-# A buffer for the loads over ECO_SLEW_SPLIT (ps) of each net, from halfway
+# A buffer for the loads over ECO_SLEW_SPLIT (ps) of each net, from near halfway
 # (eco/eco_tune.tcl), ahead of slew repair, which sizes them
 set slew_splits 0
 if {[info exists ::env(ECO_SLEW_SPLIT)]} {
