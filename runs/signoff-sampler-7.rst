@@ -39,9 +39,12 @@ The clean make does not rebuild the database of signoff-sampler-6 (route
 stage of commit 036b771, run sampler-route-7, and the threshold-voltage ECO
 of run sampler-eco-vt-2): its route reads -49.3 ps at SS against -20.0 ps,
 and its worst path is now the channel MAC's level-1 sum into the
-accumulator's ``tap_sum_signed[17]``, through an XOR chain in LVT. The
-cause of the difference was not read: which commit since 036b771 changed
-the partition's stages, or whether a stage does not repeat, is open. The
+accumulator's ``tap_sum_signed[17]``, through an XOR chain in LVT. Four
+commits since 036b771 change stages that the partition runs (96afad0,
+ad4565d in the tree stage's far-sink mend, 3fba048 in the ECO's common
+procedures, 3cefafc in the stitch), and the earlier database was not built
+again with them. Which of them moves the result, or whether a stage does
+not repeat, was not read. The
 clock slew rows have nothing left under them and are removed. The record
 check fails because setup moved; the run was not made with ``--record``.
 The partition's RTL is the same as before.
