@@ -112,3 +112,4 @@ top-kit-eco-12,d53a50f,dcn_top,eco,-111.8,-654.4,0.1,,0,6969.0,73.0,52667,"round
 signoff-top-eco-5,d53a50f,dcn_top,signoff,-111.8,-680,0.06,,0,6969.0,,52667,"dcn_top_eco.toml on top-kit-eco-12 with the partition of sampler-kit-eco-10, -j 12, --record: SIGNOFF FAIL, 26 pass; slack, clocks and routing failed on five pending rows with nothing left under them (hold func FF, hold shift TT and FF, port skew SS, the M3 spacing; removed after); setup -111.8 ps on 24 endpoints (0.68 ns), hold met in both modes at SS, TT and FF (+0.06 ps at FF), clock slew 86.7 ps on 59 pins, port skew 40.3/48.1/51.5 ps, 37 slew pins; DRC, LVS, IR 1.67%, power 300.59 mW pass"
 own-checks-eco-5,d53a50f,both,own checks,-111.8,,0.1,,,,,,"make own-checks-eco on signoff-top-eco-5 and signoff-sampler-eco-6: all pass but flat timing at SS (-111.8 ps flat, the same as the top alone; -121.0 ps after round 4); flat hold +3.1 ps SS and +0.1 ps FF, flat timing at FF passes; IR sum 1.91% passes"
 signoff-sampler-7,78a5d63,dcn_sampler,signoff,-49.3,-305.6,-0.9,,0,6352.2,60.8,53317,"whole run, both modes, SS TT FF, -j 3, on the partition that a clean make built (route 0 violations, threshold-voltage ECO 5+5 swaps): SIGNOFF FAIL, 26 pass; slack open (setup -49.3 ps on 25 endpoints, hold -0.9 ps at FF), clocks fail (port skew 110.2 ps; the clock slew rows had nothing under them), record fails (setup moved from -5.8 ps); IR 0.22%, power 58.26 mW; not the database of signoff-sampler-6"
+top-rebuild-1,45ca3c4,dcn_top,groute_repair,-249.1,-8607.2,-55.5,2,,6804.2,,51222,"clean make of the frozen top on the RTL with the reset carries: placed +2.3 ps, tree repair -79.6 ps (guide_valid into the offset head's position registers), global route 2 overflowed edges, repair to -98.5 ps setup and -10.2 ps hold, then -249.1 ps and -55.5 ps FF after legalisation and reroute; the route stage stopped at its -150 ps floor"
