@@ -452,9 +452,15 @@ if {$reroute_all} {
 
 # Detailed route of the nets without wire
 # The router can stop with DRT-1231 on a pin whose access points a new
-# neighbour took, on a net that it was not asked to route. That net then loses
-# its wire too, and the route runs again, at most three more times. The pin is
-# read from this session's log.
+# neighbour took, on a net that it was not asked to route. That net then joins
+# the nets to route, and the route runs again, at most three more times. The
+# pin is read from this session's log.
+set unwired_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    lappend unwired_nets $net
+  }
+}
 set stopped {}
 while {[catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1} message]} {
   if {![string match *DRT-1231* $message] || [llength $stopped] >= 3} {
@@ -468,10 +474,19 @@ while {[catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_ite
   lappend stopped $pin
   set split [string last / $pin]
   set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  lappend unwired_nets $net
+  # The stopped route has already written its wires and its DRC markers, and
+  # the next route reads the markers back and reports them again wherever it
+  # does not work (run sampler-kit-eco-11, round 10: 6 markers that fourteen
+  # more passes did not move). So every net that the round routes loses its
+  # wire again, with the stopped pin's net, and the markers are dropped.
+  foreach unwired $unwired_nets {
+    if {[$unwired getWire] ne "NULL"} {
+      odb::dbWire_destroy [$unwired getWire]
+    }
   }
-  puts "eco: DRT-1231 on $pin: the wire of [$net getName] taken off, route again"
+  drop_drc_markers $block
+  puts "eco: DRT-1231 on $pin: the wires of [llength $unwired_nets] nets taken off, with [$net getName], route again"
 }
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {

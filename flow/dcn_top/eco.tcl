@@ -121,9 +121,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     }
     set box [$iterm getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    # A net that shares its buffer's name has SPEF nodes (eco_hold_5:1) that
+    # OpenSTA reads as that buffer's pins, and it drops their wire
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -load_pins $pin -buffer_cell $delay_cell -location $location \
-        -buffer_name eco_hold -net_name eco_hold
+        -buffer_name eco_hold -net_name eco_hold_net
     }
     dict incr padded $name $count
     incr inserted $count
@@ -182,3 +184,9 @@ progress "extracted after, $slew_after slew misses"
 write_stage_metrics [dict create router_violations $violations eco_nets $rerouted flavour_swaps $flavour_swaps \
   capture_padded_endpoints [dict size $padded] slew_misses_before $slew_before slew_misses_after $slew_after \
   runtime_s [expr {[clock seconds] - $started}]]
+# A route that leaves violations stops the flow here: the database is written
+# for reading, but no stage after this one takes it (run top-rebuild-2 took
+# 13,803 markers on to the GDS).
+if {$violations > 0} {
+  error "eco: $violations router violations after the reroute"
+}

@@ -29,6 +29,15 @@ proc snapshot {} {
 # the nets of every new, resized or moved cell and of the nets named, and
 # route them again. Returns the number of rerouted nets and of the router's
 # violations.
+# DRC markers that the router stored in the database
+proc drop_drc_markers {block} {
+  foreach category [$block getMarkerCategories] {
+    if {[string match DRC* [$category getName]]} {
+      odb::dbMarkerCategory_destroy $category
+    }
+  }
+}
+
 proc reroute {before nets round} {
   global reports
   set block [ord::get_db_block]
@@ -112,7 +121,7 @@ proc reroute {before nets round} {
   # passes are not cleared by more of them.
   # The router can still stop with DRT-1231 on a pin far from any change (run
   # sampler-eco-3: 25 um from the nearest new cell). That pin's net then
-  # loses its wire too and the route runs again, at most three more times.
+  # joins the nets to route and the route runs again, at most three more times.
   # The pin is read from this stage's log, where make writes the session.
   set stopped {}
   while {[catch {detailed_route -output_drc $reports/route_drc_$round.rpt -droute_end_iter 12 -verbose 1} message]} {
@@ -131,10 +140,19 @@ proc reroute {before nets round} {
       error "eco: no instance for the pin $pin"
     }
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
+    # The stopped route has already written its wires and its DRC markers,
+    # and the next route reads the markers back and reports them again
+    # wherever it does not work (run top-rebuild-2: 13,803 markers that
+    # twelve more passes did not move). So every net of the round loses its
+    # wire again, with the stopped pin's net, and the markers are dropped.
+    foreach net [dict values $touched] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
-    puts "eco: round $round, DRT-1231 on $pin: the wire of [$net getName] taken off, route again"
+    drop_drc_markers $block
+    puts "eco: round $round, DRT-1231 on $pin: the wires of [dict size $touched] nets taken off, with [$net getName], route again"
   }
   set violations 0
   if {[file exists $reports/route_drc_$round.rpt]} {
