@@ -8,7 +8,8 @@ OWN_SAMPLER := $(OWN_SIGNOFF)/dcn_sampler
 OWN_OPENROAD := timeout 7200 openroad -exit -no_init -threads 4
 
 OWN_CHECK_TARGETS := check-four-state check-latency check-scan-shift check-flat-timing check-ir-sum \
-                     check-clock-slew check-accumulate-loop check-scan-only-paths check-final-cells
+                     check-clock-slew check-accumulate-loop check-scan-only-paths check-final-cells \
+                     check-reset-sweep
 
 .PHONY: own-checks $(OWN_CHECK_TARGETS)
 
@@ -133,4 +134,28 @@ check-final-cells:
 	  python3 scripts/checks/banned_cells.py $$netlist || status=1; \
 	  python3 scripts/checks/slvt_share.py $$netlist || status=1; \
 	done; \
+	exit $$status
+
+# rst_n fall swept across one clk cycle on the top with its layout's delays, at
+# both corners, with cfg_rst_n held low. A copy whose reset request bypasses
+# the carry must fail it with faults reported, on the same netlist and SDF.
+RESET_SWEEP_DB ?= build/dcn_top/final/dcn_top.odb
+RESET_SWEEP_SPEF ?= build/dcn_top/final/dcn_top.spef
+RESET_SWEEP_PARTITION ?= build/dcn_sampler/final/dcn_sampler.v
+RESET_SWEEP := FLOW_DONT_USE="$(FLOW_DONT_USE_PLACE)" FLOW_HOME=$(FLOW_HOME) python3 scripts/checks/reset_sweep.py \
+  --db $(RESET_SWEEP_DB) --spef $(RESET_SWEEP_SPEF) --partition-netlist $(RESET_SWEEP_PARTITION) --work build/reset_sweep
+
+check-reset-sweep:
+	@mkdir -p build/reset_sweep
+	@status=0; \
+	$(RESET_SWEEP) || status=1; \
+	log=build/reset_sweep/bypass.log; \
+	if $(RESET_SWEEP) --corner SS --mutate bypass --views-from build/reset_sweep/layout > $$log 2>&1; then \
+	  echo "reset_sweep: the copy with the carry bypassed passed: FAIL"; status=1; \
+	elif grep -Eq '^reset_sweep: SS: [0-9]+ of [0-9]+ fall points, [1-9][0-9]* faults' $$log; then \
+	  grep -E '^reset_sweep: (mutant|SS: )' $$log; \
+	  echo "reset_sweep: the copy with the carry bypassed fails, as it must"; \
+	else \
+	  echo "reset_sweep: the copy with the carry bypassed gave no result, see $$log: FAIL"; status=1; \
+	fi; \
 	exit $$status
