@@ -114,3 +114,6 @@ own-checks-eco-5,d53a50f,both,own checks,-111.8,,0.1,,,,,,"make own-checks-eco o
 signoff-sampler-7,78a5d63,dcn_sampler,signoff,-49.3,-305.6,-0.9,,0,6352.2,60.8,53317,"whole run, both modes, SS TT FF, -j 3, on the partition that a clean make built (route 0 violations, threshold-voltage ECO 5+5 swaps): SIGNOFF FAIL, 26 pass; slack open (setup -49.3 ps on 25 endpoints, hold -0.9 ps at FF), clocks fail (port skew 110.2 ps; the clock slew rows had nothing under them), record fails (setup moved from -5.8 ps); IR 0.22%, power 58.26 mW; not the database of signoff-sampler-6"
 top-rebuild-1,45ca3c4,dcn_top,groute_repair,-249.1,-8607.2,-55.5,2,,6804.2,,51222,"clean make of the frozen top on the RTL with the reset carries: placed +2.3 ps, tree repair -79.6 ps (guide_valid into the offset head's position registers), global route 2 overflowed edges, repair to -98.5 ps setup and -10.2 ps hold, then -249.1 ps and -55.5 ps FF after legalisation and reroute; the route stage stopped at its -150 ps floor"
 top-groute-19,45ca3c4,dcn_top,groute (trial),-71.4,-1181.3,-61.3,0,,,,,"the repaired top of top-rebuild-1 routed from scratch: -249.5 ps plain (the write data into the west weight SRAMs on 120 um of M2/M3), -71.4 ps with -resistance_aware -critical_nets_percentage 10; now the stage groute_final"
+top-rebuild-2,16e5428,dcn_top,route,-86.8,-4741,-52.6,0,0,,,51222,"make top-final on the stages of top-rebuild-1 with the new stage groute_final (-71.4 ps, 0 overflow): detailed route 0 violations in 2 h 33 min at 8 threads (23.9 GB); extracted setup -86.8 ps (partial adder capture_data[3] into low_carry[0]), hold -52.6 ps SS and -26.3 ps FF, 240 slew pins"
+top-rebuild-2,16e5428,dcn_top,eco,-89.5,-1375.7,0.9,,13803,6839.0,72.9,51677,"the top's ECO stage on that route: setup -26.5 ps and hold +5.0 ps in its session (299 endpoints padded, 93 VT swaps); its reroute of 7,831 nets stopped with DRT-1231 at pass 0, and the second route kept the 13,803 violations that the stopped one had written; the stage wrote the database anyway and final took it to GDS; no sign-off"
+reset-sweep-1,3893384,dcn_top,own check,,,,,,,,,"make check-reset-sweep on the route stage of top-rebuild-2 with its SPEF: rst_n fall at 46 points across a clk cycle, cfg_rst_n low; SS and FF pass (request loaded at edge 3 or 4 counted at each register's clock pin, all four registers on one edge, no unknown); the copy with the carry bypassed fails with 121 faults; 560 s; 2,529 hold_capture nets share a hold buffer's name and lose their wire when the SPEF is read (renamed for the sweep)"
