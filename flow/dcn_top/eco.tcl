@@ -48,6 +48,22 @@ if {[info exists ::env(FLOW_ECO_SPEF)]} {
 set slew_before [slew_misses]
 progress "extracted wire read, $slew_before slew misses"
 
+# Nets named like an instance
+# The global-route repair names its hold nets like their buffers, and a SPEF
+# node of such a net (hold_capture21924:10) reads as a pin of the buffer, so
+# its wire is dropped on every later read. They take a name of their own.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  if {[$block findNet ${name}_net] ne "NULL"} {
+    error "eco: net $name shares an instance's name, and ${name}_net is taken"
+  }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "eco: $renamed nets renamed apart from the instance of the same name"
+
 # The router may keep edges that the global route left overflowed. Each call
 # of the command clears -allow_congestion and sets 50 passes unless told
 # otherwise, and the shared reroute procedure calls it without either, so the
