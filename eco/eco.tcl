@@ -475,11 +475,12 @@ while {[catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_ite
   set split [string last / $pin]
   set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
   lappend unwired_nets $net
-  # The stopped route has already written its wires and its DRC markers, and
-  # the next route reads the markers back and reports them again wherever it
-  # does not work (run sampler-kit-eco-11, round 10: 6 markers that fourteen
-  # more passes did not move). So every net that the round routes loses its
-  # wire again, with the stopped pin's net, and the markers are dropped.
+  # The stopped route has already written its wires and its DRC markers.
+  # Every net that the round routes loses its wire again, with the stopped
+  # pin's net, and the stored markers are dropped. The router still holds the
+  # stopped route's markers in its own memory and counts them again wherever
+  # it does no work (run sampler-kit-eco-11, round 10: 6 markers through
+  # fourteen passes, where the sign-off's routing check and DRC pass).
   foreach unwired $unwired_nets {
     if {[$unwired getWire] ne "NULL"} {
       odb::dbWire_destroy [$unwired getWire]

@@ -38,7 +38,8 @@ proc drop_drc_markers {block} {
   }
 }
 
-proc reroute {before nets round} {
+# With whole set, every wire of the level is laid again on its guides
+proc reroute {before nets round {whole 0}} {
   global reports
   set block [ord::get_db_block]
   set locked {}
@@ -117,6 +118,16 @@ proc reroute {before nets round} {
   }
   puts "eco: round $round, [dict size $touched] nets rerouted, $neighbours of them beside a changed cell"
   global_route -end_incremental -congestion_report_file $reports/congestion_$round.rpt -verbose
+  if {$whole} {
+    set unwired 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+      }
+    }
+    puts "eco: round $round, every wire taken off, $unwired more nets to route"
+  }
   # The passes are capped: the violations that the full route left after 64
   # passes are not cleared by more of them.
   # The router can still stop with DRT-1231 on a pin far from any change (run
@@ -141,11 +152,12 @@ proc reroute {before nets round} {
     }
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
     dict set touched [$net getName] $net
-    # The stopped route has already written its wires and its DRC markers,
-    # and the next route reads the markers back and reports them again
-    # wherever it does not work (run top-rebuild-2: 13,803 markers that
-    # twelve more passes did not move). So every net of the round loses its
-    # wire again, with the stopped pin's net, and the markers are dropped.
+    # The stopped route has already written its wires and its DRC markers.
+    # Every net of the round loses its wire again, with the stopped pin's
+    # net, and the stored markers are dropped. The router still holds the
+    # stopped route's markers in its own memory and counts them again
+    # wherever it does no work (run top-rebuild-3: 13,803 at the start of
+    # the second route), so the count after a stop is not the wire's.
     foreach net [dict values $touched] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -158,5 +170,5 @@ proc reroute {before nets round} {
   if {[file exists $reports/route_drc_$round.rpt]} {
     set violations [regexp -all -line {^violation type} [exec cat $reports/route_drc_$round.rpt]]
   }
-  return [list [dict size $touched] $violations]
+  return [list [dict size $touched] $violations [llength $stopped]]
 }
