@@ -117,3 +117,5 @@ top-groute-19,45ca3c4,dcn_top,groute (trial),-71.4,-1181.3,-61.3,0,,,,,"the repa
 top-rebuild-2,16e5428,dcn_top,route,-86.8,-4741,-52.6,0,0,,,51222,"make top-final on the stages of top-rebuild-1 with the new stage groute_final (-71.4 ps, 0 overflow): detailed route 0 violations in 2 h 33 min at 8 threads (23.9 GB); extracted setup -86.8 ps (partial adder capture_data[3] into low_carry[0]), hold -52.6 ps SS and -26.3 ps FF, 240 slew pins"
 top-rebuild-2,16e5428,dcn_top,eco,-89.5,-1375.7,0.9,,13803,6839.0,72.9,51677,"the top's ECO stage on that route: setup -26.5 ps and hold +5.0 ps in its session (299 endpoints padded, 93 VT swaps); its reroute of 7,831 nets stopped with DRT-1231 at pass 0, and the second route kept the 13,803 violations that the stopped one had written; the stage wrote the database anyway and final took it to GDS; no sign-off"
 reset-sweep-1,3893384,dcn_top,own check,,,,,,,,,"make check-reset-sweep on the route stage of top-rebuild-2 with its SPEF: rst_n fall at 46 points across a clk cycle, cfg_rst_n low; SS and FF pass (request loaded at edge 3 or 4 counted at each register's clock pin, all four registers on one edge, no unknown); the copy with the carry bypassed fails with 121 faults; 560 s; 2,529 hold_capture nets share a hold buffer's name and lose their wire when the SPEF is read (renamed for the sweep)"
+signoff-sampler-eco-7,75c9daa,dcn_sampler,signoff,-32.6,-57.6,1.9,,0,6378.3,60.9,53615,"dcn_sampler_eco.toml on sampler-kit-eco-11 (round 10 before the marker mend), -j 3: SIGNOFF FAIL, 28 pass; slack fails on setup -32.6 ps at SS on 2 endpoints (level_1[4] into sample_s6[7]), record fails on setup against +0.8 ps recorded; routing and DRC (36 of 160 windows) pass with round 10's 6 router markers, power 58.73 mW"
+top-rebuild-3,a215b58,dcn_top,eco,,,,,,,,,"the top's ECO stage again with the mended retry (every net of the round off, stored markers dropped) and the hold nets renamed apart from their buffers: session setup -26.5 ps, hold +5.0 ps as before; the first route stopped again with DRT-1231 at 90% of pass 0, and the second began with the 13,803 markers that the router holds in memory; killed for memory 4 minutes later (a check beside it); no database; since f51d6a2 the stage lays every wire again"
