@@ -119,3 +119,4 @@ top-rebuild-2,16e5428,dcn_top,eco,-89.5,-1375.7,0.9,,13803,6839.0,72.9,51677,"th
 reset-sweep-1,3893384,dcn_top,own check,,,,,,,,,"make check-reset-sweep on the route stage of top-rebuild-2 with its SPEF: rst_n fall at 46 points across a clk cycle, cfg_rst_n low; SS and FF pass (request loaded at edge 3 or 4 counted at each register's clock pin, all four registers on one edge, no unknown); the copy with the carry bypassed fails with 121 faults; 560 s; 2,529 hold_capture nets share a hold buffer's name and lose their wire when the SPEF is read (renamed for the sweep)"
 signoff-sampler-eco-7,75c9daa,dcn_sampler,signoff,-32.6,-57.6,1.9,,0,6378.3,60.9,53615,"dcn_sampler_eco.toml on sampler-kit-eco-11 (round 10 before the marker mend), -j 3: SIGNOFF FAIL, 28 pass; slack fails on setup -32.6 ps at SS on 2 endpoints (level_1[4] into sample_s6[7]), record fails on setup against +0.8 ps recorded; routing and DRC (36 of 160 windows) pass with round 10's 6 router markers, power 58.73 mW"
 top-rebuild-3,a215b58,dcn_top,eco,,,,,,,,,"the top's ECO stage again with the mended retry (every net of the round off, stored markers dropped) and the hold nets renamed apart from their buffers: session setup -26.5 ps, hold +5.0 ps as before; the first route stopped again with DRT-1231 at 90% of pass 0, and the second began with the 13,803 markers that the router holds in memory; killed for memory 4 minutes later (a check beside it); no database; since f51d6a2 the stage lays every wire again"
+sampler-kit-eco-11,f51d6a2,dcn_sampler,eco,-32.6,-57.6,1.9,,6,6378.3,60.9,53615,"kit-update ECO of the clean make's frozen partition, ten rounds (8 to 10 added: clock hastening, capture skew, launch registers on their own clock buffer) from -52.4 ps; round 10 stopped once with DRT-1231 and its router count kept 6 markers of the stopped route (the router holds them in memory; the routing check and DRC pass); round 10 ran again at f51d6a2 with the same figures"

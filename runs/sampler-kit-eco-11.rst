@@ -40,8 +40,12 @@ the database and reads them back when it starts, and these 6 were in the
 second route's count from its first pass on. The sign-off's routing check
 and its DRC (on 36 of 160 windows) pass on this database, so the 6 are
 taken to be markers of the stopped route that no longer stand in the wire.
-Since commit 03cdbec the stored markers are dropped before the second
-route as well, and round 10 runs again. The worst paths are the
+Round 10 ran again at commit f51d6a2, where the stored markers are
+dropped before the second route as well: the same stop, a count of 6
+through its passes, and the same timing (setup -32.6 ps at SS, hold +1.9 ps
+at FF). The router holds the stopped route's markers in its own memory, as
+run top-rebuild-3 shows at the top. Its final stage and views were built
+again from that round. The worst paths are the
 interpolator's channel-0 rounding sum: a level-1 sum register
 (``g_channel[0].level_1[*]``, clock gate ``u_gate_s5``) through 24 gates,
 the XNOR2 stages in LVT since the update bans their SLVT flavour, into
@@ -68,7 +72,8 @@ than one round reaches.
 Round 10 delayed the clocks of three level-1 registers by one buffer each,
 and the worst slack stayed at -32.6 ps. The final stage reads setup
 -32.6 ps (TNS -57.6 ps) at SS and hold +1.9 ps at FF. The sign-off of this
-database (run signoff-sampler-eco-7, before the marker mend) gives SIGNOFF
+database (run signoff-sampler-eco-7, on round 10 before it ran again)
+gives SIGNOFF
 FAIL with 28 checks passing: slack fails on setup at SS (2 endpoints,
 57.6 ps in all) and the record on the same figure::
 
