@@ -16,7 +16,7 @@ The session repaired as in those runs::
     eco: round timing, every wire taken off, 44726 more nets to route
 
 The detailed route did not stop this time, but it converged far more slowly
-than the route stage's on the same guides:
+than the route stage's:
 
 =====  ===================  =====================
 pass   route stage          this stage
@@ -27,8 +27,8 @@ pass   route stage          this stage
 
 After pass 1 most markers sit on M2 to M4 (845 M3 spacings, 774 M2 and 643
 M4 end-of-line keep-outs, 284 M4 shorts). Why this route does so much
-worse than the route stage's was not read. The 455 delay buffers that the
-stage adds at capture pins and the clock nets' non-default rules are the
-first things to compare. The session was still in pass 2 when the work
+worse than the route stage's was not read. The 430 cells that its hold repair
+adds (410 of them delay buffers at capture pins) and the clock nets'
+non-default rules are the first things to compare. The session was still in pass 2 when the work
 landed and was ended with it, so no database, extraction or sign-off came
 out of this run.
