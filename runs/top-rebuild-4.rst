@@ -27,8 +27,11 @@ pass   route stage          this stage
 
 After pass 1 most markers sit on M2 to M4 (845 M3 spacings, 774 M2 and 643
 M4 end-of-line keep-outs, 284 M4 shorts). Why this route does so much
-worse than the route stage's was not read. The 430 cells that its hold repair
-adds (410 of them delay buffers at capture pins) and the clock nets'
-non-default rules are the first things to compare. The session was still in pass 2 when the work
+worse than the route stage's was not read. The clock nets carry no non-default
+rule in either (the stage groute_final takes them off). The first things
+to compare are the 430 cells that the hold repair adds (410 of them delay
+buffers at capture pins) and the guides of the 7,831 changed nets, which
+the stage's incremental global route lays in two passes with congestion
+allowed. The session was still in pass 2 when the work
 landed and was ended with it, so no database, extraction or sign-off came
 out of this run.
