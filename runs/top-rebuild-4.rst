@@ -15,23 +15,42 @@ The session repaired as in those runs::
     eco: hold repair                      164 s  setup   -26.5 ps  hold     5.0 ps  cells 62847
     eco: round timing, every wire taken off, 44726 more nets to route
 
-The detailed route did not stop this time, but it converged far more slowly
-than the route stage's:
+The detailed route did not stop this time. It converged more slowly than
+the route stage's in its first passes, then reached 0 violations:
 
 =====  ===================  =====================
 pass   route stage          this stage
 =====  ===================  =====================
 0      19,562               19,788
 1      7                    4,307 (49 min)
+2      0                    3,148 (15 min)
+3                           179
+4                           4
+5                           0
 =====  ===================  =====================
 
-After pass 1 most markers sit on M2 to M4 (845 M3 spacings, 774 M2 and 643
-M4 end-of-line keep-outs, 284 M4 shorts). Why this route does so much
-worse than the route stage's was not read. The clock nets carry no non-default
-rule in either (the stage groute_final takes them off). The first things
-to compare are the 430 cells that the hold repair adds (410 of them delay
-buffers at capture pins) and the guides of the 7,831 changed nets, which
-the stage's incremental global route lays in two passes with congestion
-allowed. The session was still in pass 2 when the work
-landed and was ended with it, so no database, extraction or sign-off came
-out of this run.
+After pass 1 most markers sat on M2 to M4 (845 M3 spacings, 774 M2 and 643
+M4 end-of-line keep-outs, 284 M4 shorts). Why the first passes do worse
+than the route stage's was not read. The clock nets carry no non-default
+rule in either (the stage groute_final takes them off).
+
+On its own extraction after the route the stage reads::
+
+    eco: rerouted 7831 nets, 0 router violations  8424 s  setup   -26.5 ps  hold     5.0 ps  cells 62847
+    eco: extracted after, 168 slew misses  8497 s  setup   -80.8 ps  hold    -3.6 ps  cells 62847
+
+==========================  ====================  ====================
+figure                      route stage           ECO stage, extracted
+==========================  ====================  ====================
+setup WNS / TNS, SS         -86.8 / -4,741 ps     -80.8 / -1,380 ps
+hold WNS, SS / FF           -52.6 / -26.3 ps      -3.6 / -2.1 ps
+pins over the slew limit    240                   168
+router violations           0                     0
+==========================  ====================  ====================
+
+The worst setup paths are still the partial adder's, from
+``capture_data[48]`` and ``capture_data[3]`` into ``low_sum[35]``,
+``low_sum[34]`` and ``low_carry[0]`` (-80.8 to -75.9 ps). The session's
+-26.5 ps came from the route stage's wire with estimates on the new nets,
+so the repair read those paths 54 ps too well. The final stage was running
+when the work landed. No sign-off of this database has run.
