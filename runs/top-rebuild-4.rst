@@ -52,5 +52,6 @@ The worst setup paths are still the partial adder's, from
 ``capture_data[48]`` and ``capture_data[3]`` into ``low_sum[35]``,
 ``low_sum[34]`` and ``low_carry[0]`` (-80.8 to -75.9 ps). The session's
 -26.5 ps came from the route stage's wire with estimates on the new nets,
-so the repair read those paths 54 ps too well. The final stage was running
-when the work landed. No sign-off of this database has run.
+so the repair read those paths 54 ps too well. The final stage and the GDS
+were built from it with the same figures (setup -80.8 ps, hold -3.6 ps at
+SS and -2.1 ps at FF). No sign-off of this database has run.
