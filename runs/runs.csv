@@ -121,3 +121,5 @@ signoff-sampler-eco-7,75c9daa,dcn_sampler,signoff,-32.6,-57.6,1.9,,0,6378.3,60.9
 top-rebuild-3,a215b58,dcn_top,eco,,,,,,,,,"the top's ECO stage again with the mended retry (every net of the round off, stored markers dropped) and the hold nets renamed apart from their buffers: session setup -26.5 ps, hold +5.0 ps as before; the first route stopped again with DRT-1231 at 90% of pass 0, and the second began with the 13,803 markers that the router holds in memory; killed for memory 4 minutes later (a check beside it); no database; since f51d6a2 the stage lays every wire again"
 sampler-kit-eco-11,f51d6a2,dcn_sampler,eco,-32.6,-57.6,1.9,,6,6378.3,60.9,53615,"kit-update ECO of the clean make's frozen partition, ten rounds (8 to 10 added: clock hastening, capture skew, launch registers on their own clock buffer) from -52.4 ps; round 10 stopped once with DRT-1231 and its router count kept 6 markers of the stopped route (the router holds them in memory; the routing check and DRC pass); round 10 ran again at f51d6a2 with the same figures"
 top-rebuild-4,f51d6a2,dcn_top,eco,-80.8,-1380.1,-3.6,,0,6839.0,72.9,51677,"the top's ECO stage laying every wire again after its edits: session setup -26.5 ps and hold +5.0 ps as before; no DRT-1231 stop; 19,788 violations after pass 0, 4,307 after pass 1 (the route stage: 19,562 and 7), then 3,148, 179, 4 and 0; extracted setup -80.8 ps (partial adder capture_data into low_sum and low_carry), hold -3.6 ps SS and -2.1 ps FF, 168 slew pins; no sign-off yet"
+signoff-top-4,9ba9df8,dcn_top,signoff,-80.8,-1380,-24.9,,0,6839.0,72.9,51677,"whole run, both modes, SS TT FF, on the final database of top-rebuild-4 (current RTL), -j 12, 52 min: SIGNOFF FAIL, 25 pass; slack fails on setup -80.8 ps at SS on 91 endpoints (partial adder capture_data into low_sum, 119 ps of clock skew against the path), hold -3.6 ps func SS on 1 endpoint and -24.9 ps shift FF on 56 AXI inputs; electrical 141 slew pins (split clock gates' scan enable, reset logic); clocks pass (port skew 34.4 ps, clock slew 56.1 ps) but for 5 pending rows with nothing under them (removed); levels open on the partition; record fails against the old RTL's record; IR 1.67%, 296.7 mW, DRC, LVS and routing pass"
+reset-sweep-2,9ba9df8,dcn_top,own check,,,,,,,,,"make check-reset-sweep on the final database of top-rebuild-4 with its SPEF: rst_n fall at 46 points 20 ps apart, SS and FF: 0 faults, 0 unknown, the request loaded at edge 3 or 4 at every register; the copy with the carry bypassed fails with 119 faults"
