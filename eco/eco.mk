@@ -95,7 +95,12 @@ ECO_CLOCK_SLEW_PS ?= 70
 # The round in which registers that miss setup take a later clock, each
 # through up to ECO_SKEW_BUFFERS delay buffers (eco/eco_tune.tcl), or none
 ECO_SKEW_ROUND_dcn_sampler ?= 8 9 10
-ECO_SKEW_ROUND_dcn_top ?= 3
+# On the top of the RTL with the reset carries, round 1 left the partial
+# adder's capture data into low_sum and low_carry at -95.4 ps: the capture
+# registers take their clock 119 ps before the launch registers on branches
+# that share only the clock port (run signoff-top-4), which no repair move
+# reaches, so round 2 gives them later clocks as well
+ECO_SKEW_ROUND_dcn_top ?= 2 3
 ECO_SKEW_BUFFERS ?= 4
 # The round in which the loads of each net over ECO_SLEW_SPLIT_PS get a
 # buffer of their own (eco/eco_tune.tcl), or none; the limit is 320 ps
@@ -142,7 +147,10 @@ ECO_HASTEN_PORT_SKEW_PS ?= 40
 # hold margin in the hold repair, the difference between the shift mode's
 # reference and the func mode's (35 to 48 ps, run signoff-top-eco-4), or none
 ECO_SHIFT_HOLD_ROUND_dcn_sampler ?= none
-ECO_SHIFT_HOLD_ROUND_dcn_top ?= 5
+# On the top of the RTL with the reset carries, the AXI inputs miss hold in
+# shift mode from the start (-24.9 ps at FF, run signoff-top-4), so round 2
+# takes the margin too
+ECO_SHIFT_HOLD_ROUND_dcn_top ?= 2 5
 ECO_SHIFT_HOLD_PS ?= 45
 # Levels whose rounds route every net again on the global route's guides
 # (eco/eco.tcl): the top, where a route of the changed nets alone stopped with
