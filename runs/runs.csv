@@ -124,3 +124,4 @@ top-rebuild-4,f51d6a2,dcn_top,eco,-80.8,-1380.1,-3.6,,0,6839.0,72.9,51677,"the t
 signoff-top-4,9ba9df8,dcn_top,signoff,-80.8,-1380,-24.9,,0,6839.0,72.9,51677,"whole run, both modes, SS TT FF, on the final database of top-rebuild-4 (current RTL), -j 12, 52 min: SIGNOFF FAIL, 25 pass; slack fails on setup -80.8 ps at SS on 91 endpoints (partial adder capture_data into low_sum, 119 ps of clock skew against the path), hold -3.6 ps func SS on 1 endpoint and -24.9 ps shift FF on 56 AXI inputs; electrical 141 slew pins (split clock gates' scan enable, reset logic); clocks pass (port skew 34.4 ps, clock slew 56.1 ps) but for 5 pending rows with nothing under them (removed); levels open on the partition; record fails against the old RTL's record; IR 1.67%, 296.7 mW, DRC, LVS and routing pass"
 reset-sweep-2,9ba9df8,dcn_top,own check,,,,,,,,,"make check-reset-sweep on the final database of top-rebuild-4 with its SPEF: rst_n fall at 46 points 20 ps apart, SS and FF: 0 faults, 0 unknown, the request loaded at edge 3 or 4 at every register; the copy with the carry bypassed fails with 119 faults"
 own-checks-2,9ba9df8,both,own checks,-80.8,,-7.5,,,,,,"make own-checks on signoff-top-4 and signoff-sampler-7 (current RTL): all pass but flat timing (setup -80.8 ps flat at SS, as the top alone; hold -7.5 ps flat at SS, -3.6 ps at the top alone; FF hold -2.1 ps); scan shift 0 of 538 bits wrong, latency 18, IR sum 1.89%, accumulate loop +21.2 ps, SLVT 2.2% top, reset sweep pass"
+top-kit-eco-13,9ba9df8,dcn_top,eco,-95.1,-999.3,4.7,,0,6850.0,72.9,51786,"kit-update ECO of the current RTL's frozen top (top-rebuild-4), extraction and round 1: frozen wire -95.4 ps setup and +0.2 ps hold on the updated kit; repair resized 300 cells and added 78 hold buffers but left the partial adder's capture_data into low_sum (-95.1 ps, 119 ps of clock skew against the path); hold +6.5 SS / +4.7 FF, 180 slew pins, 0 router violations after 8 passes of every net; round 2 started"
