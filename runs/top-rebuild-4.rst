@@ -55,3 +55,9 @@ The worst setup paths are still the partial adder's, from
 so the repair read those paths 54 ps too well. The final stage and the GDS
 were built from it with the same figures (setup -80.8 ps, hold -3.6 ps at
 SS and -2.1 ps at FF). No sign-off of this database has run.
+
+Layout picture of the final stage (``build/dcn_top/final/dcn_top.png``,
+written by the stage and reduced to a palette by ``flow/png_palette.py``):
+
+.. image:: top-rebuild-4.png
+   :width: 400
