@@ -705,6 +705,9 @@ module dcn_tb;
       if (guide_ready && !run_requested && !core_reset_recent) begin
         fail("guide_ready high after a core reset before CONTROL.run was set");
       end
+      if (out_valid && !run_requested && !core_reset_recent) begin
+        fail("out_valid high after a core reset before CONTROL.run was set");
+      end
       if (core_in_reset && (feat_ready || guide_ready || out_valid)) begin
         fail($sformatf("stream READY or VALID high while the core is in reset (feat_ready %b guide_ready %b out_valid %b)",
                        feat_ready, guide_ready, out_valid));
@@ -1562,6 +1565,8 @@ module dcn_tb;
 
   task automatic test_reset_core();
     int waiting;
+    int position_cycles;
+    longint due;
     load_case("small");
     power_up_reset();
     feat_stall = 10;
@@ -1605,6 +1610,57 @@ module dcn_tb;
     // Memory is kept, so only the registers are written again
     feat_stall = 0;
     guide_stall = 0;
+    run_pictures(1'b1);
+
+    // One core reset in each cycle of a position. With the streams and the
+    // output never stalled, output beats leave one position period apart, so
+    // the fourth beat after a picture start is due two periods after the
+    // second. rst_n falls from 0 to one period less a cycle before that beat
+    // is due. cfg_rst_n falls first, so that the acknowledgement is already 1
+    // and the applied reset loads at the third clk edge after the rst_n fall
+    // whatever the phase of cfg_clk (specification, section Resets): the
+    // falls then reach the engine at every cycle of a position. Both resets
+    // stay low for at least their minimum lengths and rise together, and the
+    // master is reset with the slave. Whatever the engine held is dropped:
+    // the monitor fails an output beat before CONTROL.run is set again, and
+    // the picture restarted behind each reset is checked against the model
+    // up to its fourth beat.
+    position_cycles = 0;
+    restart_bench_streams();
+    for (int lead = 0; position_cycles == 0 || lead < position_cycles; lead++) begin
+      apply_config(0, 1'b1);
+      set_run(1'b1);
+      wait_outputs(2);
+      if (position_cycles == 0) begin
+        position_cycles = int'(out_cycle[1] - out_cycle[0]);
+        $display("output beats %0d cycles apart after a picture start", position_cycles);
+      end
+      due = out_cycle[1] + 2 * longint'(position_cycles);
+      if (cycle > due - longint'(lead + CORE_RESET_CYCLES + CFG_ACK_EDGES)) begin
+        fail($sformatf("output beat 1 seen too late to reset %0d cycles ahead of beat 3", lead));
+      end
+      while (cycle < due - longint'(lead + CORE_RESET_CYCLES + CFG_ACK_EDGES)) begin
+        clk_step();
+      end
+      cfg_rst_n = 1'b0;
+      host_flush();
+      while (cycle < due - longint'(lead)) begin
+        clk_step();
+      end
+      if (out_next != 3 || out_cycle[1] - out_cycle[0] != longint'(position_cycles) ||
+          out_cycle[2] - out_cycle[1] != longint'(position_cycles)) begin
+        fail($sformatf("core reset %0d cycles ahead of output beat 3: %0d beats taken, beats 0 to 2 at cycles %0d, %0d and %0d, expected %0d apart",
+                       lead, out_next, out_cycle[0], out_cycle[1], out_cycle[2], position_cycles));
+      end
+      rst_n = 1'b0;
+      clk_step(CORE_CLOSE_EDGES + 1);
+      restart_bench_streams();
+      clk_step(CORE_RESET_CYCLES - CORE_CLOSE_EDGES - 1);
+      cfg_align();
+      rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+    end
+    $display("core reset from 0 to %0d cycles ahead of an output beat, with cfg_rst_n low", position_cycles - 1);
     run_pictures(1'b1);
   endtask
 
