@@ -94,6 +94,17 @@ Open
   head full, and no run resets the core in that state. The change is
   visible at the ports: after such a reset the first new beat would be
   replaced by the stale tail. No test for it was added here.
-* The netlists were not simulated with the new run: the gate-level runs of
-  the sign-off command (gatesim) need the final netlists, which are not
+* The final netlists were not simulated with the new run: they are not
   built in this checkout.
+
+Gate level
+----------
+
+In a clean clone at commit 1527694, after its CI run (which built the
+top's synthesized netlist and the partition's early views), ``signoff run
+signoff/dcn_top.toml --only gatesim -D views=build/dcn_sampler/abstract -j
+8`` passed all 12 runs on the top's synthesized netlist from three random
+starts and from all ones, with the partitions compiled from their RTL
+(``reset_core`` 127 us in 5.2 to 7.4 s a start; 112 s for the check). Its
+final-netlist half stopped with an error, since the final database does
+not exist there, so the check's verdict is ERROR.
