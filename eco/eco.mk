@@ -160,7 +160,13 @@ ECO_REROUTE_ALL_dcn_top ?= 1
 
 # Thread count of every ECO session, fixed so that a run repeats exactly and
 # its stamps do not depend on the flow's own setting
+# Threads of the ECO's sessions, fixed for each level so that a stage repeats.
+# The top's rounds lay every wire again (about 2 h 30 min a round at 8
+# threads, run top-kit-eco-13) and run once the partition's rounds have
+# ended, beside sign-off only, so they take 12 of the machine's 15 cores.
 ECO_THREADS := 8
+ECO_THREADS_dcn_sampler := 8
+ECO_THREADS_dcn_top := 12
 ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
 
 ECO_SCRIPTS := eco/eco_procs.tcl flow/stages/eco_common.tcl flow/stages/stage_reports.tcl flow/stages/clock_sinks.tcl
@@ -185,14 +191,14 @@ eco: sampler-eco-kit top-eco-kit
 define eco_stage
 build/$(1)_eco/$(2)/inputs.sha256: $(3) $(4) $(5) $(ECO_SCRIPTS) $(ECO_KIT_INPUTS) $(FLOW_COMMON) \
   flow/$(1)/design.tcl constraints/$(1).func.sdc flow-inputs
-	@flow/stamp.sh $$@ 'threads=$(ECO_THREADS) dont_use=$$(FLOW_DONT_USE_PLACE) $(6)' $$(filter-out flow-inputs,$$^)
+	@flow/stamp.sh $$@ 'threads=$(ECO_THREADS_$(1)) dont_use=$$(FLOW_DONT_USE_PLACE) $(6)' $$(filter-out flow-inputs,$$^)
 
 build/$(1)_eco/$(2)/$(1).odb: build/$(1)_eco/$(2)/inputs.sha256
 	@echo "$(1) ECO: $(2)"
 	@rm -f $$@
 	@$$(ECO_KIT_ENV) $(6) FLOW_DESIGN=$(1) FLOW_INPUT=$(3) FLOW_OUTPUT=$$@ FLOW_REPORTS=build/$(1)_eco/$(2) \
 	  FLOW_CORNERS="slow fast" FLOW_SDC=constraints/$(1).func.sdc ECO_LOG=build/$(1)_eco/$(2)/$(2).log \
-	  $(ECO_OPENROAD) $(4) > build/$(1)_eco/$(2)/$(2).log 2>&1 \
+	  openroad -exit -no_init -threads $(ECO_THREADS_$(1)) $(4) > build/$(1)_eco/$(2)/$(2).log 2>&1 \
 	  || { rm -f $$@; tail -n 40 build/$(1)_eco/$(2)/$(2).log; exit 1; }
 endef
 
@@ -201,14 +207,14 @@ endef
 define eco_extract
 build/$(1)_eco/extract/inputs.sha256: $(2) eco/extract.tcl $(3) $(ECO_SCRIPTS) $(ECO_KIT_INPUTS) $(FLOW_COMMON) \
   flow/$(1)/design.tcl constraints/$(1).func.sdc flow-inputs
-	@flow/stamp.sh $$@ 'threads=$(ECO_THREADS) $(4)' $$(filter-out flow-inputs,$$^)
+	@flow/stamp.sh $$@ 'threads=$(ECO_THREADS_$(1)) $(4)' $$(filter-out flow-inputs,$$^)
 
 build/$(1)_eco/extract/frozen.spef: build/$(1)_eco/extract/inputs.sha256
 	@echo "$(1) ECO: extract"
 	@rm -f $$@
 	@$$(ECO_KIT_ENV) $(4) FLOW_DESIGN=$(1) FLOW_INPUT=$(2) FLOW_REPORTS=build/$(1)_eco/extract \
 	  FLOW_CORNERS="slow fast" FLOW_SDC=constraints/$(1).func.sdc \
-	  $(ECO_OPENROAD) eco/extract.tcl > build/$(1)_eco/extract/extract.log 2>&1 \
+	  openroad -exit -no_init -threads $(ECO_THREADS_$(1)) eco/extract.tcl > build/$(1)_eco/extract/extract.log 2>&1 \
 	  || { rm -f $$@; tail -n 40 build/$(1)_eco/extract/extract.log; exit 1; }
 endef
 

@@ -13,6 +13,13 @@
 # -1,181 ps for -7,697 ps (run top-groute-19). Nothing is repaired here: the
 # route starts from this wire, and the top's ECO repairs on the extracted
 # one.
+# The critical nets are picked by their slack on the placement estimate,
+# before this route. With the worst tenth picked, the repaired top of run
+# top-rebuild-6 read -191.9 ps: its worst path, from the partial adder's
+# pass_multiplier[61] into the requantizer, runs through a 98 um net of
+# 10 loads (net10970, behind a BUFx3) that was not among them and lay on
+# M2 and M3 only (251 um of guides), while M5 to M7 were at most 22% used.
+# The worst three tenths are picked instead.
 set ::clock_tree_built 1
 source flow/common/load.tcl
 source flow/stages/stage_reports.tcl
@@ -29,7 +36,7 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-set critical_percent 10
+set critical_percent 30
 tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -allow_congestion \
   -congestion_iterations 30 -resistance_aware -critical_nets_percentage $critical_percent -verbose]
 estimate_parasitics -global_routing
