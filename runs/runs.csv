@@ -132,3 +132,7 @@ signoff-sampler-8,b2fb658,dcn_sampler,signoff,-47.8,-174.4,-6.7,,0,6328.6,60.6,5
 sampler-kit-eco-12,b2fb658,dcn_sampler,eco,-56.8,-145.3,5.2,,0,6350.1,60.7,53301,"kit-update ECO of sampler-rebuild-1, the ten rounds set for the earlier database: frozen wire -58.6 ps on the updated kit, -50.5 ps after round 6, -56.8 ps after rounds 8 to 10; 0 router violations in every round; abstract equal to the frozen one"
 signoff-sampler-eco-8,aac2299,dcn_sampler,signoff,-56.8,-145.3,5.1,,0,6350.1,,53301,"dcn_sampler_eco.toml on sampler-kit-eco-12, -j 4: SIGNOFF FAIL, 27 pass; slack open (setup -56.8 ps at SS on 5 endpoints), clocks fail (slew 60.6 ps at TT on 5 pins, no pending row), record open; hold, port skew (43.5 ps), frozen, DRC, LVS, IR pass"
 top-rebuild-5,3a0dc26,dcn_top,final,-36.2,-95.5,3.8,0,0,6647.9,72.7,49817,"clean make of the frozen top on the partition of sampler-rebuild-1: first attempt stopped in groute_repair with GRT-0228 (plain route -633.3 ps); with resistance-aware layers in the repair stage (commit 3a0dc26) groute_final -42.0 ps with 0 overflow, route -93.9 ps and 0 violations, ECO stage and final -36.2 ps setup, +3.8 ps hold at FF, 152 slew pins, 0 router violations; not yet signed off"
+sampler-rebuild-2,dcce604,dcn_sampler,final,-30.3,-172.0,3.9,0,0,6413.3,61.2,54110,"clean make of the frozen partition on a new machine: placed -28.1 ps, tree repair -27.6 ps, global route -43.2 ps with 0 overflow, detailed route 0 violations after seven passes, no threshold-voltage swap; a probe repeated synthesis (same netlist checksum) and the gpl and place stages at 4 threads (identical logs and metrics)"
+signoff-sampler-9,dcce604,dcn_sampler,signoff,-30.3,-172.0,3.9,,0,6413.3,61.2,54110,"whole run on sampler-rebuild-2, -j 4, 38 min: SIGNOFF FAIL, 26 pass; slack fails only on the two hold rows with nothing under them (removed; setup -30.3 ps at SS on 22 endpoints stays open), clocks open (port skew 70.5 ps on part_valid, clock slew 63.3 ps on 1 pin at TT), record open; hold +3.9 ps at FF, IR 0.20%, 58.21 mW"
+top-rebuild-6,9ff4d25,dcn_top,groute,-29.6,-502.8,-26.6,0,,6692.4,72.8,50115,"clean make of the frozen top on the partition of sampler-rebuild-2 at dcce604: placed -7.1 ps, tree repair -36.4 ps; groute_repair routed with 4 overflowed edges at -393.8 ps (813 endpoints), repaired to -104.0 ps; groute_final with the worst tenth resistance-aware read -191.9 ps with 2 overflowed edges and the route stage stopped at its -150 ps floor (a 98 um fan-out net of pass_multiplier[61] on M2/M3); with the worst three tenths (commit 9ff4d25) -29.6 ps, 0 overflow; detailed route started 10:46"
+sampler-kit-eco-13,dcce604,dcn_sampler,eco,0.0,0.0,5.0,,0,6422.8,61.2,54213,"kit-update ECO of sampler-rebuild-2, ten rounds: frozen wire -38.0 ps on the updated kit, -28.3 ps after round 5 (capture registers pulled), -1.4 ps after round 8 (clock hastening), 0.0 ps after rounds 9 and 10; hold +5.0 ps at FF; 0 router violations in every round; abstract equal to the frozen one"
