@@ -136,3 +136,4 @@ sampler-rebuild-2,dcce604,dcn_sampler,final,-30.3,-172.0,3.9,0,0,6413.3,61.2,541
 signoff-sampler-9,dcce604,dcn_sampler,signoff,-30.3,-172.0,3.9,,0,6413.3,61.2,54110,"whole run on sampler-rebuild-2, -j 4, 38 min: SIGNOFF FAIL, 26 pass; slack fails only on the two hold rows with nothing under them (removed; setup -30.3 ps at SS on 22 endpoints stays open), clocks open (port skew 70.5 ps on part_valid, clock slew 63.3 ps on 1 pin at TT), record open; hold +3.9 ps at FF, IR 0.20%, 58.21 mW"
 top-rebuild-6,9ff4d25,dcn_top,groute,-29.6,-502.8,-26.6,0,,6692.4,72.8,50115,"clean make of the frozen top on the partition of sampler-rebuild-2 at dcce604: placed -7.1 ps, tree repair -36.4 ps; groute_repair routed with 4 overflowed edges at -393.8 ps (813 endpoints), repaired to -104.0 ps; groute_final with the worst tenth resistance-aware read -191.9 ps with 2 overflowed edges and the route stage stopped at its -150 ps floor (a 98 um fan-out net of pass_multiplier[61] on M2/M3); with the worst three tenths (commit 9ff4d25) -29.6 ps, 0 overflow; detailed route started 10:46"
 sampler-kit-eco-13,dcce604,dcn_sampler,eco,0.0,0.0,5.0,,0,6422.8,61.2,54213,"kit-update ECO of sampler-rebuild-2, ten rounds: frozen wire -38.0 ps on the updated kit, -28.3 ps after round 5 (capture registers pulled), -1.4 ps after round 8 (clock hastening), 0.0 ps after rounds 9 and 10; hold +5.0 ps at FF; 0 router violations in every round; abstract equal to the frozen one"
+signoff-sampler-eco-9,83fe9c2,dcn_sampler,signoff,0.0,,5.0,,,6422.8,,54213,"dcn_sampler_eco.toml on sampler-kit-eco-13, -j 4, stopped by the end of the session after 20 min: 17 checks pass (frozen, lvs, equiv, routing, electrical, bench among them); slack fails only on the pending setup row with nothing under it (removed): setup met at SS (worst 0.0000 ns), hold +5.0 ps at FF; clocks, power, ir, drc, gatesim, mutants and record did not end, so no verdict"
