@@ -86,7 +86,7 @@ The worst paths are now the requantizer's ``reduced_sum[14]`` into
 its low sums (-28.5 ps). The detailed route started at 10:46 on 8
 threads.
 
-Pass 0 of the detailed route ended at 11:43 with 18,828 violations (the
-machine was also running the partition's ECO rounds and sign-off); the
-route had not ended when the session stopped, which ended it, so this
+Pass 0 of the detailed route ended at 11:43 with 18,828 violations and
+pass 1 with 3,876 (the machine was also running the partition's ECO rounds
+and sign-off); the route had not ended when the session stopped, which ended it, so this
 clean make has no routed top and no sign-off.
